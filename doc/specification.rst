@@ -887,6 +887,18 @@ core reset. The 11.88 um spine has 247 M4 tracks at 48 nm and 185 M6 tracks
 at 64 nm, 432 in all, so the long wires take 54% of them. The rest serves the
 OR gates, repeaters and local wiring.
 
+The status and retransmit OR is a chain from the west column to the east
+strip. At each column an OR3 joins the north slice ``k``, the south slice
+``k+4`` and the value from the west, so each bus crosses any point of the
+spine once. The chain's nets are kept through synthesis. A balanced OR tree
+of the eight slices, as synthesis builds it from a plain OR, had all its
+inputs run to a few gates near the die centre: in the first routed top about
+280 of the 420 nets that crossed the spine at the centre were such inputs,
+the global route ended 29,116 tracks over the derated capacity, and the
+detailed router took ten nets over the north edge of the die, where they
+broke the slew limit. With the chain the same global route ends 15 tracks
+over (run R10).
+
 8. Clocking
 ===========
 

@@ -4,37 +4,49 @@
 
 `default_nettype none
 
-module rdv_gather (
+module rdv_gather #(
+  parameter integer COLUMNS = 4            // slices per row, west to east
+) (
   input  wire [7:0]   slice_sts_valid,
   input  wire [255:0] slice_sts_data,
   input  wire [7:0]   slice_rtx_valid,
   input  wire [319:0] slice_rtx_data,
 
   output wire         sts_valid,
-  output reg  [31:0]  sts_data,
+  output wire [31:0]  sts_data,
   output wire         rtx_valid,
-  output reg  [39:0]  rtx_data
+  output wire [39:0]  rtx_data
 );
 
-  integer slice;
+  localparam integer WIDTH = 1 + 32 + 1 + 40;
 
-  // Idle slices drive zeros, so an OR merges the buses
-  assign sts_valid = |slice_sts_valid;
-  assign rtx_valid = |slice_rtx_valid;
-
-  always @(*) begin
-    sts_data = 32'd0;
-    for (slice = 0; slice < 8; slice = slice + 1) begin
-      sts_data = sts_data | slice_sts_data[slice*32 +: 32];
+  // One word of every bus per slice: sts_valid, sts_data, rtx_valid, rtx_data
+  function [WIDTH-1:0] slice_word;
+    input integer slice;
+    begin
+      slice_word = {slice_sts_valid[slice], slice_sts_data[slice*32 +: 32],
+                    slice_rtx_valid[slice], slice_rtx_data[slice*40 +: 40]};
     end
-  end
+  endfunction
 
-  always @(*) begin
-    rtx_data = 40'd0;
-    for (slice = 0; slice < 8; slice = slice + 1) begin
-      rtx_data = rtx_data | slice_rtx_data[slice*40 +: 40];
+  // Idle slices drive zeros, so an OR merges the buses. It runs as a chain
+  // from the west column to the east strip, and its nets are kept, because a
+  // balanced tree would draw every slice's bus to one place in the spine.
+  (* keep *) wire [WIDTH-1:0] column_or [0:COLUMNS-1];
+
+  genvar column;
+  generate
+    for (column = 0; column < COLUMNS; column = column + 1) begin : g_column
+      if (column == 0) begin : g_first
+        assign column_or[column] = slice_word(column) | slice_word(column + COLUMNS);
+      end else begin : g_next
+        assign column_or[column] = column_or[column - 1]
+                                 | slice_word(column) | slice_word(column + COLUMNS);
+      end
     end
-  end
+  endgenerate
+
+  assign {sts_valid, sts_data, rtx_valid, rtx_data} = column_or[COLUMNS-1];
 
 endmodule
 
