@@ -5,6 +5,33 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The slice's own files, as designs/rdv_slice.json lists them; the top's
+# synthesis reads all of rtl/ with the slice as a box.
+SLICE_RTL := rtl/rdv_slice.v rtl/rdv_slice_ingress.v rtl/rdv_slice_pipe.v rtl/rdv_merge.v \
+             rtl/rdv_write_buffer.v rtl/rdv_bank_arbiter.v rtl/rdv_slice_activity.v rtl/rdv_scanner.v \
+             rtl/rdv_slice_path.v rtl/rdv_sram_record.v rtl/rdv_sram_meta.v rtl/rdv_clock_gate.v
+TOP_RTL   := $(wildcard rtl/*.v)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage is redone when the content of a committed input changes, not its
+# date: rules name $(call stamp,FILE), whose date moves only when the file's
+# hash does.
+STAMP_DIR := build/stamp
+stamp = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha256,$(1)))
+
+$(STAMP_DIR)/%.sha256: % .FORCE
+	@mkdir -p $(@D); sha256sum $< > $@.tmp; \
+	    if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv -f $@.tmp $@; fi
+
+.PHONY: .FORCE
+.FORCE:
+.PRECIOUS: $(STAMP_DIR)/%.sha256
+
 include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk

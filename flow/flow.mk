@@ -10,7 +10,7 @@ OPENROAD  ?= openroad
 
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl
 LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
-ROUTE_STAGES  := cts hold global_route fill detail_route final
+ROUTE_STAGES  := cts hold shift_hold global_route fill detail_route final
 PYTHON_EXE    ?= python3
 VIEW_LEF_LIST := build/view/lef.list
 
@@ -24,42 +24,47 @@ endef
 # ----------------------------------------------------------------------------
 # Stages, one database each
 # ----------------------------------------------------------------------------
-build/%/floorplan.odb: build/%/synth/synth.v constraints/%.func.sdc flow/floorplan.tcl $(LAYOUT_COMMON)
+# The netlist counts by content too, so a synthesis that gives the same
+# netlist redoes no layout.
+build/%/floorplan.odb: $(call stamp,build/%/synth/synth.v constraints/%.func.sdc flow/floorplan.tcl $(LAYOUT_COMMON))
 	$(call run_stage,$*,floorplan)
 
-build/%/pdn.odb: build/%/floorplan.odb flow/pdn.tcl
+build/%/pdn.odb: build/%/floorplan.odb $(call stamp,flow/pdn.tcl)
 	$(call run_stage,$*,pdn)
 
-build/%/scan_swap.odb: build/%/pdn.odb flow/scan_swap.tcl
+build/%/scan_swap.odb: build/%/pdn.odb $(call stamp,flow/scan_swap.tcl)
 	$(call run_stage,$*,scan_swap)
 
-build/%/global_place.odb: build/%/scan_swap.odb flow/global_place.tcl
+build/%/global_place.odb: build/%/scan_swap.odb $(call stamp,flow/global_place.tcl)
 	$(call run_stage,$*,global_place)
 
-build/%/scan_stitch.odb: build/%/global_place.odb flow/scan_stitch.tcl
+build/%/scan_stitch.odb: build/%/global_place.odb $(call stamp,flow/scan_stitch.tcl)
 	$(call run_stage,$*,scan_stitch)
 
-build/%/detail_place.odb: build/%/scan_stitch.odb flow/detail_place.tcl
+build/%/detail_place.odb: build/%/scan_stitch.odb $(call stamp,flow/detail_place.tcl)
 	$(call run_stage,$*,detail_place)
 
 # Routing stages of either level.  Fill goes in ahead of detailed routing,
 # since the decap cells carry M1 obstructions.
-build/%/cts.odb: build/%/detail_place.odb flow/cts.tcl flow/report.tcl
+build/%/cts.odb: build/%/detail_place.odb $(call stamp,flow/cts.tcl flow/report.tcl)
 	$(call run_stage,$*,cts)
 
-build/%/hold.odb: build/%/cts.odb flow/hold.tcl flow/report.tcl
+build/%/hold.odb: build/%/cts.odb $(call stamp,flow/hold.tcl flow/report.tcl)
 	$(call run_stage,$*,hold)
 
-build/%/global_route.odb: build/%/hold.odb flow/global_route.tcl flow/report.tcl
+build/%/shift_hold.odb: build/%/hold.odb $(call stamp,flow/shift_hold.tcl flow/report.tcl constraints/%.shift.sdc)
+	$(call run_stage,$*,shift_hold)
+
+build/%/global_route.odb: build/%/shift_hold.odb $(call stamp,flow/global_route.tcl flow/report.tcl)
 	$(call run_stage,$*,global_route)
 
-build/%/fill.odb: build/%/global_route.odb flow/fill.tcl
+build/%/fill.odb: build/%/global_route.odb $(call stamp,flow/fill.tcl)
 	$(call run_stage,$*,fill)
 
-build/%/detail_route.odb: build/%/fill.odb flow/detail_route.tcl
+build/%/detail_route.odb: build/%/fill.odb $(call stamp,flow/detail_route.tcl)
 	$(call run_stage,$*,detail_route)
 
-build/%/final.odb: build/%/detail_route.odb flow/final.tcl flow/report.tcl
+build/%/final.odb: build/%/detail_route.odb $(call stamp,flow/final.tcl flow/report.tcl)
 	$(call run_stage,$*,final)
 
 # ----------------------------------------------------------------------------
@@ -67,7 +72,7 @@ build/%/final.odb: build/%/detail_route.odb flow/final.tcl flow/report.tcl
 # ----------------------------------------------------------------------------
 CELL_GDS := $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-build/rdv_slice/final.gds: build/rdv_slice/final.def scripts/gds_merge.py
+build/rdv_slice/final.gds: build/rdv_slice/final.def $(call stamp,scripts/gds_merge.py)
 	$(PYTHON_EXE) scripts/gds_merge.py --def $< --lef-list $(VIEW_LEF_LIST) \
 	    --platform $(FLOW_HOME)/platforms/asap7 --out $@ > build/rdv_slice/gds.log 2>&1 || \
 	    { tail -n 30 build/rdv_slice/gds.log; exit 1; }
@@ -75,7 +80,7 @@ build/rdv_slice/final.gds: build/rdv_slice/final.def scripts/gds_merge.py
 # Every u_slice instance takes the routed slice's own layout in place of
 # its abstract.
 build/rdv_top/final.gds: build/rdv_top/final.def build/rdv_slice/final.gds build/rdv_slice/rdv_slice.lef \
-                         scripts/gds_merge.py
+                         $(call stamp,scripts/gds_merge.py)
 	$(PYTHON_EXE) scripts/gds_merge.py --def $< --lef-list $(VIEW_LEF_LIST) --lef build/rdv_slice/rdv_slice.lef \
 	    --platform $(FLOW_HOME)/platforms/asap7 $(addprefix --gds ,$(CELL_GDS)) --gds build/rdv_slice/final.gds \
 	    --out $@ > build/rdv_top/gds.log 2>&1 || \
@@ -94,7 +99,7 @@ ABSTRACT_INPUTS := build/rdv_slice/$(ABSTRACT_STAGE).odb $(if $(filter final,$(A
 build/rdv_slice/final.spef: build/rdv_slice/final.odb
 	@test -f $@
 
-build/rdv_slice/rdv_slice_%.lib: $(ABSTRACT_INPUTS) flow/abstract.tcl
+build/rdv_slice/rdv_slice_%.lib: $(ABSTRACT_INPUTS) $(call stamp,flow/abstract.tcl)
 	DESIGN=rdv_slice TIMING_CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR_PIN) $(PNR) $(PNR_FLAGS) flow/abstract.tcl \
 	    > build/rdv_slice/abstract_$*.log 2>&1 || \
 	    { tail -n 30 build/rdv_slice/abstract_$*.log; exit 1; }
@@ -113,11 +118,11 @@ build/rdv_top/cts.odb: build/rdv_slice/rdv_slice_FF.lib
 # ----------------------------------------------------------------------------
 # Pictures and checks
 # ----------------------------------------------------------------------------
-doc/images/%_placed.png: build/%/detail_place.def flow/picture.tcl
+doc/images/%_placed.png: build/%/detail_place.def $(call stamp,flow/picture.tcl)
 	DESIGN=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
 	    > build/$*/picture.log 2>&1 || { tail -n 20 build/$*/picture.log; exit 1; }
 
-doc/images/%_routed.png: build/%/final.def flow/picture.tcl
+doc/images/%_routed.png: build/%/final.def $(call stamp,flow/picture.tcl)
 	DESIGN=$* PICTURE_STAGE=final PICTURE_FILE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/$*/picture_routed.log 2>&1 || \
 	    { tail -n 20 build/$*/picture_routed.log; exit 1; }
@@ -130,7 +135,7 @@ check-cells-routed-top: build/rdv_top/final.def
 	scripts/check_cells --macro rdv_slice $< > build/rdv_top/reports/final_check_cells.txt; \
 	    status=$$?; cat build/rdv_top/reports/final_check_cells.txt; exit $$status
 
-check-placed-%: build/%/global_place.odb flow/check_placed.tcl
+check-placed-%: build/%/global_place.odb $(call stamp,flow/check_placed.tcl)
 	DESIGN=$* $(PNR_PIN) $(PNR) $(PNR_FLAGS) flow/check_placed.tcl > build/$*/check_placed.log 2>&1; \
 	    status=$$?; grep -E '^(checked|FAIL|PASS|unmatched|unconstrained|supply)' build/$*/check_placed.log; exit $$status
 
