@@ -16,6 +16,35 @@ buffer_ports -buffer_cell $port_buffer
 global_placement -timing_driven -routability_driven \
     -density $place_density -pad_left $placement_padding -pad_right $placement_padding
 
+# Timing-driven placement may take a port buffer out again (an AXI address
+# bit at the top), so every switching port without one gets it back here.
+# scan_en gets its tree when the chains are stitched, and scan_mode is
+# static in every mode.
+set skipped [concat [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}] {scan_en scan_mode}]
+set added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $skipped} {
+        continue
+    }
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $masters] == 0 || [lsearch -regexp $masters {^TIE}] >= 0} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set bare [expr {[llength [lsearch -all -inline -not -regexp $masters {^BUF}]] > 0}]
+    } else {
+        set driver [driver_of $net]
+        set bare [expr {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]}]
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -buffer_name [plain_name [$bterm getName]]_port
+        incr added
+    }
+}
+puts "ports buffered by hand: $added"
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -6,7 +6,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 source $flow_dir/report.tcl
 
 set ::clock_tree_built 1
-open_stage hold $repair_corners
+open_stage shift_hold $repair_corners
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment

@@ -194,6 +194,12 @@ proc scan_excluded {name} {
     return 0
 }
 
+# Names made from a bus port lose their brackets, which parasitics readers
+# take for escapes and then fail to match.
+proc plain_name {name} {
+    return [string map {"\[" "_" "\]" ""} $name]
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -15,12 +15,6 @@ proc centre_of {inst} {
                  [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Names made from a bus port lose their brackets, which parasitics readers
-# take for escapes and then fail to match.
-proc plain_name {name} {
-    return [string map {"\[" "_" "\]" ""} $name]
-}
-
 proc new_buffer {master_name name x y} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
     if {$inst eq "NULL"} {
