@@ -17,7 +17,8 @@ global_placement -timing_driven -routability_driven \
     -density $place_density -pad_left $placement_padding -pad_right $placement_padding
 
 # Timing-driven placement may take a port buffer out again (an AXI address
-# bit at the top), so every switching port without one gets it back here.
+# bit at the top), so every switching port without one gets it back here,
+# held against the later repairs, which would take it out too.
 # scan_en gets its tree when the chains are stitched, and scan_mode is
 # static in every mode.
 set skipped [concat [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}] {scan_en scan_mode}]
@@ -38,8 +39,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         set bare [expr {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]}]
     }
     if {$bare} {
-        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
-            -buffer_name [plain_name [$bterm getName]]_port
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+                        -buffer_name [plain_name [$bterm getName]]_port]
+        set_dont_touch $buffer
         incr added
     }
 }
