@@ -109,7 +109,10 @@ def main():
         if refused:
             raise MergeError(f"no layout for {' '.join(refused)}")
 
-        layout.write(args.out)
+        # No timestamps, so the same layout gives the same bytes.
+        options = db.SaveLayoutOptions()
+        options.gds2_write_timestamps = False
+        layout.write(args.out, options)
     except (MergeError, RuntimeError, OSError) as error:
         print(f"gds_merge: {error}", file=sys.stderr)
         return 1
