@@ -74,8 +74,75 @@ check-cells-placed: build/rdv_slice/detail_place.def
 	scripts/check_cells $(SLICE_MACROS) $<
 
 # ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# make signoff rebuilds both levels, runs the sign-off command on the slice
+# and then the top, and the project's own checks below.
+.PHONY: signoff flat-timing scan-check-routed check-cells-all check-hold-rdv_slice check-hold-rdv_top \
+        check-floorplan-routed-rdv_slice check-floorplan-routed-rdv_top
+signoff:
+	scripts/run_signoff
+
+flat-timing: build/rdv_top/final.odb build/rdv_slice/final.odb $(VIEW)
+	PNR="$(PNR)" scripts/flat_timing
+
+scan-check-routed: build/rdv_slice/final.odb build/rdv_top/final.odb
+	SLICE_NETLIST=build/rdv_slice/final.v TOP_NETLIST=build/rdv_top/final.v WORK_DIR=build/scan_routed \
+	    SIM_SCAN=$(SCAN_SIM) SIM_THREADS=$(SCAN_THREADS) scripts/scan_shift_check
+
+# Synthesized, placed and routed netlists of both levels
+CELL_CHECKS := build/rdv_slice/synth/synth.v build/rdv_slice/detail_place.def build/rdv_slice/final.def \
+               build/rdv_top/synth/synth.v build/rdv_top/detail_place.def build/rdv_top/final.def
+check-cells-all: $(CELL_CHECKS)
+	@status=0; for file in $(CELL_CHECKS); do \
+	    case $$file in build/rdv_slice/*) macros="$(SLICE_MACROS)";; *) macros="--macro rdv_slice";; esac; \
+	    scripts/check_cells $$macros $$file || status=1; \
+	done; exit $$status
+
+check-hold-%: build/%/final.odb
+	PNR="$(PNR_PIN) $(PNR)" scripts/check_hold_buffers $*
+
+check-floorplan-routed-%: build/%/final.def
+	OPENROAD="$(OPENROAD)" scripts/check_floorplan $* $<
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The kit has one extraction corner, so the SPEF of every timing corner holds
+# the same parasitics.
+VIEW_OUT     := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_FILES   := $(VIEW_OUT)/rdv_top.gds $(VIEW_OUT)/rdv_slice.gds $(VIEW_OUT)/rdv_slice.lef \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/rdv_slice_$(corner).lib) \
+                $(foreach level,$(LEVELS),$(VIEW_OUT)/$(level).v $(VIEW_OUT)/$(level).def \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(level)_$(corner).spef) \
+                    $(foreach mode,func shift,$(VIEW_OUT)/$(level).$(mode).sdc))
+
+.PHONY: views
+views: $(VIEW_FILES)
+	cd $(VIEW_OUT) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
+	@echo "views in $(VIEW_OUT), listed in $(VIEW_OUT)/SHA256SUMS"
+
+$(VIEW_OUT)/%.gds: build/%/final.gds
+	@mkdir -p $(@D); cp $< $@
+$(VIEW_OUT)/rdv_slice.lef: build/rdv_slice/rdv_slice.lef
+	@mkdir -p $(@D); cp $< $@
+$(VIEW_OUT)/rdv_slice_%.lib: build/rdv_slice/rdv_slice_%.lib
+	@mkdir -p $(@D); cp $< $@
+$(VIEW_OUT)/%.v: build/%/final.odb
+	@mkdir -p $(@D); cp build/$*/final.v $@
+$(VIEW_OUT)/%.def: build/%/final.odb
+	@mkdir -p $(@D); cp build/$*/final.def $@
+$(VIEW_OUT)/rdv_slice_%.spef: build/rdv_slice/final.odb
+	@mkdir -p $(@D); cp build/rdv_slice/final.spef $@
+$(VIEW_OUT)/rdv_top_%.spef: build/rdv_top/final.odb
+	@mkdir -p $(@D); cp build/rdv_top/final.spef $@
+$(VIEW_OUT)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D); cp $< $@
+
+# ----------------------------------------------------------------------------
 # Help
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice gds-slice pictures check-floorplan bench mutants early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views views signoff pictures check-floorplan bench mutants early equiv model"
