@@ -78,8 +78,9 @@ check-cells-placed: build/rdv_slice/detail_place.def
 # ----------------------------------------------------------------------------
 # make signoff rebuilds both levels, runs the sign-off command on the slice
 # and then the top, and the project's own checks below.
-.PHONY: signoff flat-timing scan-check-routed check-cells-all check-hold-rdv_slice check-hold-rdv_top \
-        check-floorplan-routed-rdv_slice check-floorplan-routed-rdv_top
+# The check-hold-% and check-floorplan-routed-% patterns stay off .PHONY,
+# whose targets no pattern rule serves.
+.PHONY: signoff flat-timing scan-check-routed check-cells-all
 signoff:
 	scripts/run_signoff
 
