@@ -48,6 +48,11 @@ bench: bench-rdv_slice bench-rdv_top
 $(addprefix bench-,$(LEVELS)): bench-%: $(VIEW)
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
+.PHONY: coverage coverage-rdv_slice coverage-rdv_top
+coverage: coverage-rdv_slice coverage-rdv_top
+$(addprefix coverage-,$(LEVELS)): coverage-%: $(VIEW)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage --out build/signoff/$*.coverage
+
 .PHONY: mutants mutants-rdv_slice mutants-rdv_top
 mutants: mutants-rdv_top
 $(addprefix mutants-,$(LEVELS)): mutants-%: $(VIEW)
@@ -105,6 +110,12 @@ check-hold-%: build/%/final.odb
 
 check-floorplan-routed-%: build/%/final.def
 	OPENROAD="$(OPENROAD)" scripts/check_floorplan $* $<
+
+# Supply feed points of the top's bumps, written into its sign-off
+# configuration from the routed grid
+.PHONY: power-sources
+power-sources: build/rdv_top/final.def build/rdv_slice/rdv_slice.lef
+	$(PYTHON) scripts/bump_sources.py --def $< --slice-lef build/rdv_slice/rdv_slice.lef --config signoff/rdv_top.toml
 
 # ----------------------------------------------------------------------------
 # Hand-off views
