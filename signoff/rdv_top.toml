@@ -4,6 +4,9 @@
 include = "signoff/rdv_top.limits.toml"
 design  = "design.json"
 
+# clk_axi is clk divided by two outside the block, with aligned rising edges
+related_clocks = [["clk", "clk_axi"]]
+
 [files]
 synth = "build/rdv_top/synth/synth.v"
 def   = "build/rdv_top/final.def"
@@ -57,6 +60,35 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Ports that the register map leaves unused
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[16]", "axi_wdata[17]",
+          "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
+          "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "address bits 1:0 are ignored and no writable field lies above bit 15, as the interface specification, section 7.1, states"
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is 0 (interface specification, section 7.1)"
+
+# Each reset asserts its port gates asynchronously and is released through
+# its synchronizer; scan_mode bypasses both in the test modes.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_axi_reset.u_gate_stage1", "u_axi_reset.u_gate_stage2", "u_core_reset.u_gate_stage1",
+          "u_core_reset.u_gate_stage2"]
+modes  = ["func"]
+reason = "rst_n drives the core synchronizer and, ANDed with rst_axi_n, the AXI synchronizer (specification, section 6)"
+[[crossing]]
+scheme = "reset"
+from   = ["rst_axi_n"]
+to     = ["u_axi_reset.u_gate_stage1", "u_axi_reset.u_gate_stage2"]
+modes  = ["func"]
+reason = "rst_axi_n drives the AXI synchronizer alone (specification, section 6)"
 
 # Power sources, written by scripts/bump_sources.py from the routed top
 # 55 VDD and 55 VSS bumps, 48.4 x 50.0 um a rail, 16 um pads
