@@ -2485,8 +2485,135 @@ module rdv_tb;
   endtask
 
   // ==========================================================================
-  // Test: rtx_ready held low, a saturated bank, a failed path
+  // Test: rtx_ready held low, saturated banks, a failed path
   // ==========================================================================
+
+  localparam int SLOT_CYCLES = 1600;
+
+  function automatic int slot_stalled(int s, int i);
+    return make_id(s, 0, 80 + i);
+  endfunction
+
+  function automatic int slot_active(int s, int i);
+    return make_id(s, 0, 2 + 4 * i);
+  endfunction
+
+  function automatic int slot_spread(int s, int i);
+    return make_id(s, 0, 150 + 7 * i);
+  endfunction
+
+  function automatic int slot_witness(int s);
+    return make_id(s, 1, 90);
+  endfunction
+
+  function automatic void slot_opens(int s, ref bit [47:0] side[$]);
+    for (int i = 0; i < 6; i++) begin
+      side.push_back(open_word(slot_stalled(s, i), 90, 8'hFF, junk()));
+      side.push_back(chunk_word(slot_stalled(s, i), 0, 1, junk()));
+    end
+    for (int i = 0; i < 4; i++) begin
+      side.push_back(open_word(slot_spread(s, i), 90, 8'hFF, junk()));
+      side.push_back(chunk_word(slot_spread(s, i), 0, 1, junk()));
+    end
+    side.push_back(open_word(slot_witness(s), 90, 8'hFF, junk()));
+    side.push_back(chunk_word(slot_witness(s), 0, 1, junk()));
+    for (int i = 0; i < 16; i++)
+      side.push_back(open_word(slot_active(s, i), 4000, 8'hFF, junk()));
+  endfunction
+
+  function automatic void slot_closes(int s, ref bit [47:0] side[$]);
+    for (int i = 0; i < 6; i++)
+      side.push_back(close_word(slot_stalled(s, i), junk()));
+    for (int i = 0; i < 4; i++)
+      side.push_back(close_word(slot_spread(s, i), junk()));
+    side.push_back(close_word(slot_witness(s), junk()));
+    for (int i = 0; i < 16; i++)
+      side.push_back(close_word(slot_active(s, i), junk()));
+  endfunction
+
+  // Bank 0 of one slice at a time is read at every other cycle and its write buffer kept full, so
+  // each fetch of a stalled entry there waits for a scan slot. Entries listed one by one, seven
+  // addresses apart, ask for slots that the watch keeps ten edges apart. Entries listed together,
+  // at consecutive addresses, stay unformed behind the head, and each word of one of them sends a
+  // chunk of the transfer listed three places later, which drops that entry before it is formed.
+  // The slice must go on releasing afterwards, as a stalled transfer in its other bank shows. The
+  // odd cycles open the next slice's transfers and close the previous one's.
+  task automatic slot_slices(int cycles);
+    bit [47:0] side[$];
+    int seen[6];
+    int chunk_at[6];
+    int after[8];
+    int nxt;
+    int dup;
+    int dups;
+    bit odd;
+    slot_opens(0, side);
+    while (side.size() != 0)
+      send(side.pop_front());
+    wait_quiet();
+    wait_cycles(300);
+
+    for (int s = 0; s < 8; s++) begin
+      if (s < 7)
+        slot_opens(s + 1, side);
+      for (int i = 0; i < 6; i++) begin
+        seen[i] = words_of[slot_stalled(s, i)];
+        chunk_at[i] = 1;
+      end
+
+      // saturated bank, a chunk aimed behind each released entry
+      dup = -1;
+      dups = 0;
+      nxt = 0;
+      odd = 0;
+      slot_start = -100;
+      slot_watch = 1;
+      for (int t = 0; t < cycles; t++) begin
+        @(posedge clk);
+        for (int i = 0; i < 6; i++)
+          if (words_of[slot_stalled(s, i)] != seen[i]) begin
+            seen[i] = words_of[slot_stalled(s, i)];
+            dup = (i + 3) % 6;
+          end
+        while (offer_q.size() < 2) begin
+          if (odd) begin
+            if (side.size() != 0)
+              offer(side.pop_front());
+            else
+              offer(chunk_word(make_id((s + 1) % 8, 0, 9), t, 1, junk()));
+          end else if (dup >= 0) begin
+            offer(chunk_word(slot_stalled(s, dup), chunk_at[dup], 1, junk()));
+            chunk_at[dup]++;
+            dup = -1;
+            dups++;
+          end else begin
+            offer(chunk_word(slot_active(s, nxt % 16), nxt / 16, 1, junk()));
+            nxt++;
+          end
+          odd = !odd;
+        end
+      end
+      wait_offers();
+      slot_watch = 0;
+      if (dups == 0)
+        fail($sformatf("slice %0d released no stalled entry while its bank was saturated", s));
+      after[s] = words_of[slot_witness(s)];
+
+      // the previous slice still releases
+      if (s > 0) begin
+        if (words_of[slot_witness(s - 1)] == after[s - 1])
+          fail($sformatf("slice %0d sent no word for id %0d in the %0d cycles after entries were dropped",
+                         s - 1, slot_witness(s - 1), cycles));
+        slot_closes(s - 1, side);
+      end
+    end
+
+    wait_words(slot_witness(7), after[7] + 1, cycles, "slice 7 after dropped entries");
+    slot_closes(7, side);
+    while (side.size() != 0)
+      send(side.pop_front());
+    wait_quiet();
+  endtask
 
   task automatic test_backpressure();
     int ids[64];
@@ -2610,8 +2737,15 @@ module rdv_tb;
     send(close_word(z, junk()));
     wait_quiet();
 
+    // scan slots and dropped entries in every slice
+    reg_write(REG_RETRY_LIMIT, 32'h7);
+    slot_slices(SLOT_CYCLES);
+
     // a failed path: every open transfer stalls in one sweep
+    // The scanners stop while the transfers are loaded, so that none times
+    // out before its first chunk, whatever the tick phase.
     set_config(2, 8'hFF, 2);
+    reg_write(REG_CTRL, 32'h0);
     clear_word_counts();
     n = 0;
     for (int i = 0; i < 288; i++) begin
