@@ -235,8 +235,14 @@ runs and records no results. A case that no run exercises yet is marked
      - The scanner's record read takes a buffered record from the buffer,
        and an entry whose index is in the merge register is dead (sections
        3.2 and 4.2).
-     - ``pipeline_scan_forward``. A directed case at the top is not covered
-       yet.
+     - ``pipeline_scan_forward``. Not covered at the top: no run of the
+       testbench was seen to take a record from the write buffer, and a
+       count over all eleven runs found none. An open drains from the buffer
+       within four edges, and its first fetch comes five edges after its
+       metadata write at the earliest, so the case may be unreachable in the
+       RTL. Neither that nor the model's counterexample has been checked
+       against the RTL by a proof. The mutation check's survivor
+       ``buffer_hit0`` stuck at 0 stands for this gap.
    * - MC-4
      - The release wrote its metadata word at the grant edge, which an event
        write on the same bank may already hold, so two writes met at one

@@ -892,8 +892,8 @@ strip. At each column an OR3 joins the north slice ``k``, the south slice
 ``k+4`` and the value from the west, so each bus crosses any point of the
 spine once. The chain's nets are kept through synthesis. A balanced OR tree
 of the eight slices, as synthesis builds it from a plain OR, had all its
-inputs run to a few gates near the die centre: in the first routed top about
-280 of the 420 nets that crossed the spine at the centre were such inputs,
+inputs run to a few gates near the die centre: in the first routed top 278
+of the 504 nets that crossed the spine at the centre were such inputs,
 the global route ended 29,116 tracks over the derated capacity, and the
 detailed router took ten nets over the north edge of the die, where they
 broke the slew limit. With the chain the same global route ends 15 tracks

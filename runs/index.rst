@@ -11,8 +11,9 @@ Every run that decided something is listed below, with the commit whose
 files it ran and the stage it reached. Setup is at SS and hold at FF, both
 with the 5% derates and the specification's uncertainty. Figures before the
 clock tree use ideal clocks and placement parasitics, and figures after
-final extraction use the extracted parasitics. Area is standard-cell area
-unless the row says otherwise.
+final extraction use the extracted parasitics. Overflow is the number of
+tracks by which the global route ended over the derated capacity. Area is
+standard-cell area unless the row says otherwise.
 
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 Run   Level       Commit     Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area
@@ -22,6 +23,13 @@ R1    rdv_slice   7ec321a    detail place   +89       0         --         0    
 R2    rdv_top     7ec321a    detail place   +69       0         --         0         --     77,756 um2 with slices, 59.7%
 R3    rdv_slice   fbbf2f2    final          +33.8     0         +12.3      0         0      1,522 um2, hold buffers 2.9%
 R4    rdv_slice   fbbf2f2    sign-off       +41.1     0         +12.0      0         0      1,522 um2; SIGNOFF FAIL, 7 checks
+R5    rdv_top     e0ae94d    final          +1.6      0         +6.3       29,116    0      856.5 um2; 10 pins over slew
+R6    both        97c445d    CI, clean      --        --        --         --        --     14 of 14 steps
+R7    rdv_slice   366dadf    sign-off       +41.1     0         +12.0      0         0      SIGNOFF FAIL, 2 stale rows
+R8    rdv_slice   cc8b5b8    sign-off       +41.1     0         +12.0      0         0      SIGNOFF PASS
+R9    both        fa6c127    CI, clean      --        --        --         --        --     14 of 14 steps
+R10   rdv_top     72a8906    final          +104.7    0         +8.0       15        0      823.0 um2; port buffer, removal
+R11   rdv_top     b1547a0    final          +101.1    0         +8.4       15        0      824.4 um2; flat +33.7, +9.2
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
