@@ -69,7 +69,7 @@ runs and records no results. A case that no run exercises yet is marked
        four-entry pending list served in free cycles or through a scan
        slot, and an entry met with the list full waits for the next sweep.
        Sweep bound and resend rate are specified apart (section 4.5). The
-       bound with many releases is still open (section 14, point 2).
+       bound with many releases is still open (section 14, point 1).
      - ``+test=backpressure``, ``rtx_ready`` held low, a saturated bank
        with stalled entries, and a failed path under 288 transfers, each
        with ``SWEEP_MAX`` checked against 2 us. ``+test=workload``,
@@ -152,8 +152,9 @@ runs and records no results. A case that no run exercises yet is marked
      - Bumps on a 50 um pitch per rail with rows over the SRAM columns,
        each feeding the M9 straps at every crossing under its pad
        (section 9).
-     - Not covered yet. Open until the top grid is analysed for IR drop at
-       placement and on the routed layout (section 14, point 1).
+     - The top's sign-off IR check on the routed layout, fed at the bumps'
+       strap crossings: 1.45% on VSS and 1.08% on VDD (run R12), within the
+       2% share. The drop at placement was not analysed.
    * - R2-1
      - The scanner reads an open transfer with its activity bit set. Its
        last chunk then writes ``{open, complete}``, and the refresh writes

@@ -19,10 +19,9 @@ enter on the west edge, and status words and retransmit requests leave on
 the east edge. The clocks, resets, scan ports and the AXI4-Lite register
 port are on the north edge, and the south edge has no pins.
 
-The block is not signed off. Both levels are routed to GDS. The slice's
-first whole sign-off run failed (run R4), and the top has been judged only
-for slack, clocks and electrical (run R5). Section 9 lists what is open.
-Layout figures in this document come from run R5, at commit ``e0ae94d``,
+Both levels are signed off (run R13). Section 9 lists what is known and
+left open. Layout figures in this document come from the routed layout of
+runs R11 to R13, which is the same at every commit since ``b1547a0``,
 unless the text names another source.
 
 2. Hand-off views
@@ -31,30 +30,31 @@ unless the text names another source.
 2.1 Views and targets
 ---------------------
 
-Every view is written under ``build/``, and every command runs from the
-repository's root. The views and the make targets that build them today
-are listed below, with ``LEVEL`` standing for ``rdv_slice`` or ``rdv_top``.
+``make views`` builds every hand-off view from the committed files and
+gathers them in ``build/views``, with their SHA-256 sums in
+``build/views/SHA256SUMS``. The files are listed below.
 
-========================  ==========  ==========================================  ===============================
-View                      Level       File                                        Built by
-========================  ==========  ==========================================  ===============================
-GDS                       rdv_top     ``build/rdv_top/final.gds``                 ``make gds-top``
-GDS                       rdv_slice   ``build/rdv_slice/final.gds``               ``make gds-slice``
-LEF abstract              rdv_slice   ``build/rdv_slice/rdv_slice.lef``           ``make slice-views``
-Liberty, SS, TT and FF    rdv_slice   ``build/rdv_slice/rdv_slice_SS.lib``,       ``make slice-views``
-                                      ``_TT.lib`` and ``_FF.lib``
-Synthesized netlist       both        ``build/LEVEL/synth/synth.v``               ``make synth``
-Routed netlist            both        ``build/LEVEL/final.v``                     ``make route-slice``,
-                                                                                  ``make route-top``
-SPEF, one extraction      both        ``build/LEVEL/final.spef``                  ``make route-slice``,
-                                                                                  ``make route-top``
-SDC, func and shift       both        ``constraints/LEVEL.func.sdc`` and          source files, not built
-                                      ``constraints/LEVEL.shift.sdc``
-========================  ==========  ==========================================  ===============================
+================================  ==========  =====================================================
+File                              Level       View
+================================  ==========  =====================================================
+``rdv_top.gds``                   rdv_top     GDS with the routed slice at every ``u_slice``
+``rdv_slice.gds``                 rdv_slice   GDS of the routed slice
+``rdv_slice.lef``                 rdv_slice   LEF abstract, blocking M1 to M6
+``rdv_slice_SS.lib``, ``_TT``,    rdv_slice   Liberty timing model, one per corner
+``_FF``
+``rdv_top.v``, ``rdv_slice.v``    both        routed netlists, without supply pins
+``rdv_top.def``,                  both        routed layouts
+``rdv_slice.def``
+``LEVEL_SS.spef``, ``_TT``,       both        parasitics of the routed layout, one per corner
+``_FF``
+``LEVEL.func.sdc``,               both        constraints of the functional and scan shift modes
+``LEVEL.shift.sdc``
+================================  ==========  =====================================================
 
-``make gds-top`` builds everything it depends on. It routes the slice,
-writes the slice's views from the routed slice, and then places, routes and
-streams the top.
+The same files stand under ``build/rdv_slice`` and ``build/rdv_top`` as
+the layout flow writes them. ``make views`` routes the slice, writes its
+views, and then places, routes and streams the top. Both levels rebuild in
+about three minutes, and a clean clone gives the same DEF and GDS bytes.
 
 2.2 Notes on the views
 ----------------------
@@ -81,8 +81,9 @@ The top's synthesized netlist holds ``rdv_slice`` as a black box. The
 routed netlists hold the stitched scan chains, the clock trees and the
 repair buffers, and have no supply pins.
 
-The kit's extraction rules hold a single corner, so each level has one SPEF,
-which serves SS, TT and FF alike.
+The kit's extraction rules hold a single corner, so the three SPEF files
+of a level hold the same parasitics. They are named by corner so that a
+chip-level timing setup can read one per corner.
 
 The SDC files source the SDC procedures installed with the sign-off
 command (``sdc.tcl``), so they can be read only where it is installed. Once
@@ -90,16 +91,12 @@ the clock tree is built, its procedure ``at_mean_arrival`` references every
 port delay to the register clock pin nearest the mean arrival of that clock
 (section 4.2).
 
-2.3 Views without a target
---------------------------
+2.3 Views not built
+-------------------
 
-The views below are not yet built by any single target:
-
-* a LEF abstract and Liberty views of ``rdv_top``,
-* SPEF files per corner,
-* netlists with supply pins,
-* a hand-off set that gathers GDS, LEF, Liberty, netlists, SPEF and SDC
-  into one place.
+No LEF abstract or Liberty view of ``rdv_top`` is written, since the block
+is delivered as its GDS and routed netlist. No netlist with supply pins is
+written.
 
 3. Floorplan and pins
 =====================
@@ -206,24 +203,27 @@ at SS and FF, each with a 5% derate on cells and nets.
 4.2 Insertion delay
 -------------------
 
-The mean insertion delay from each clock pin to the top's own registers is
-given below. It was measured on the routed top of run R5 by the sign-off's
-clocks check.
+The mean insertion delay from each clock pin to the top's port registers
+is given below, as the sign-off's clocks check measured it in run R12.
 
 ======  ==============  ==================  ==========================
 Corner  ``clk`` (ps)    ``clk_axi`` (ps)    ``clk_axi`` after ``clk``
 ======  ==============  ==================  ==========================
-SS      316.9           339.4               22.5 ps
-TT      238.4           249.6               11.2 ps
-FF      193.7           197.0               3.3 ps
+SS      311.2           329.7               18.5 ps
+TT      234.9           243.3               8.4 ps
+FF      191.6           192.7               1.1 ps
 ======  ==============  ==================  ==========================
 
-In the same run the clock skew was 25.6 ps, the skew of the port registers
-9.2 ps and the clock slew 34.5 ps. The tree balances the top's registers
+In the same run the clock skew was 14.2 ps, the skew of the port registers
+5.5 ps and the clock slew 25.4 ps. The tree balances the top's registers
 to the slices' registers, using the slice's internal tree from its
-Liberty. ``clk_axi`` is delayed at its root by a buffer chain to meet
-``clk`` at the east strip. One chain cannot follow both corners of the
-``clk`` tree, so ``clk_axi`` arrives late by the amounts above.
+Liberty. ``clk_axi`` is delayed at its root by a chain of nine buffers to
+meet ``clk`` at the east strip, where the two domains exchange data. The
+chain was sized on placement estimates, which read the ``clk`` tree slower
+than extraction does, so on the routed layout ``clk_axi`` reaches its
+registers 25 ps after ``clk`` reaches the east strip at SS (329.3 against
+304.3 ps) and 7 ps after at FF (192.3 against 185.1 ps). Every path between
+the domains meets setup and hold with these arrivals.
 
 The port budgets of section 6 are referenced to a register at the mean
 arrival, not to the clock pin. The chip's clock tree must allow for the
@@ -246,6 +246,11 @@ Reset          Clock        Minimum low time               Constraint inside the
 ``rst_axi_n``  ``clk_axi``  4 ``clk_axi`` cycles           at most 2,222 ps from the pin,       AXI slave only
                             (8.888 ns)                     no hold check
 =============  ===========  =============================  ===================================  ==================
+
+In scan shift both reset pins are ordinary inputs, timed against their
+clocks with the 2,500 ps budgets of section 6.1, and the path from
+``rst_axi_n`` to the AXI synchronizer carries hold buffers for its removal
+check.
 
 After ``rst_n`` is released, every slice clears its memories in 256 ``clk``
 cycles, and ``evt_ready`` rises once all slices are done. ``STATUS`` bit 0
@@ -349,11 +354,27 @@ logic of one slice     --        about 7 mW            about 56 mW
 
 The record banks of neighbouring slices face each other across a column
 channel. The four banks of such a pair draw 8.4 mW in about 80 x 84 um,
-about 1.25 W/mm2 before the logic. The top's share assumes that power
-enters at bumps on a 50 um pitch for each rail, with rows over these SRAM
-columns, and that each bump feeds the M9 straps under its 16 um pad at
-every strap crossing. The IR drop has not yet been measured at either
-level.
+about 1.25 W/mm2 before the logic. Power enters at bumps with 16 um pads.
+Each rail has 55 bumps on a lattice of 48.4 um by 50 um, VDD over the
+column channels and the slice centres and VSS halfway between, in five
+rows 50 um apart about the die's centre line. Each bump feeds its rail's
+M9 straps at every crossing with the rail's M8 straps under its pad, 128
+points for VDD and 112 for VSS, as listed in the top's sign-off
+configuration.
+
+The static drop measured in run R12 is given below, at the workload's
+power (159.9 mW at TT for the block).
+
+=========  ===============  ================  ======  ==============================
+Level      VDD              VSS               Share   Worst place
+=========  ===============  ================  ======  ==============================
+rdv_slice  0.109%           --                1%      inside the slice, run R8
+rdv_top    1.08% (7.6 mV)   1.45% (10.1 mV)   2%      over ``u_slice0`` and
+                                                      ``u_slice1``
+=========  ===============  ================  ======  ==============================
+
+The sum, 1.56%, lies within the 3% limit. The fakeram macros have no
+layout, so their own grid and drop are not part of these figures.
 
 8. Test
 =======
@@ -390,29 +411,23 @@ speed has been established.
 9. Open items
 =============
 
-The items below remain open, and each limits what chip integration can
-rely on.
+Nothing fails in the sign-off of either level. The items below are known
+and left as they are.
 
-==============================  ==================================================================  ======
-Item                            State                                                               Run
-==============================  ==================================================================  ======
-Top electrical                  Ten pins break the 0.32 ns slew limit at SS, the worst              R5
-                                ``rebuffer1745/A`` at 0.501 ns. All lie on spine nets that the
-                                router detours over the north edge of the die.
-Flat timing                     The top was timed only on the slice's Liberty (setup +20.4 ps at    R5
-                                SS, hold +4.0 ps at FF). Flat timing with the slice netlists and
-                                parasitics has not been run.
-Static IR drop                  Not measured at either level.                                       --
-DRC and LVS, top                Not run. The slice passes both (run R4), with the DRC deck on 36    R4
-                                of the die's 108 windows.
-Whole sign-off, slice           SIGNOFF FAIL, with 7 checks failed. Their causes are fixed or       R4
-                                under test, and the mutation score (22 of 30 caught, against 85%)
-                                and the results record remain open.
-Whole sign-off, top             Not run.                                                            --
-SRAM timing                     Rests on typical-only views with a 10% derate, so it is an          --
+==============================  ==================================================================
+Item                            State
+==============================  ==================================================================
+``clk_axi`` arrival             25 ps after ``clk`` at the east strip at SS, 7 ps at FF
+                                (section 4.2). Every path between the domains meets timing.
+SRAM layout                     The kit ships no fakeram layout, so both GDS files hold the 32
+                                SRAMs as LEF abstracts. The memory layout must be added at chip
+                                level, and the DRC and LVS of the block cover the SRAMs only as
+                                their pins and obstructions.
+SRAM timing                     Rests on typical-only views with a 10% derate, so it is an
                                 estimate until SRAM views with corners are available.
-==============================  ==================================================================  ======
-
-The layout settings allow for flat timing that reads hold 4 to 6 ps worse
-than the slice views. With +4.0 ps left at FF, flat hold may come out near
-or below zero.
+Extraction corners              One set of RC rules serves SS, TT and FF.
+Capture mode                    Not timed, so no capture speed has been established (section 8).
+Flat port budgets               Timed flat, the port budgets are referenced to the mean arrival
+                                over all registers, slices included, and setup reads +33.7 ps
+                                against +100.3 ps on the slice views.
+==============================  ==================================================================

@@ -943,8 +943,9 @@ of such a pair of half-slices draw 8.4 mW in about 80 x 84 um, about
 1.25 W/mm2 before the logic. Power enters at bumps on a 50 um pitch for each
 rail, with rows over the SRAM columns. Each bump feeds the M9 straps under
 its 16 um pad at every strap crossing, not at one point, to keep the top's
-drop within its share at these columns. The top's drop has not yet been
-analysed (section 14).
+drop within its share at these columns. On the routed top the drop is
+1.45% on VSS and 1.08% on VDD, worst over the SRAM columns of ``u_slice0``
+and ``u_slice1`` (run R12).
 
 10. Test
 ========
@@ -1051,15 +1052,12 @@ The points below remain open. Each gives what would settle it.
 =====  ======================================================================  ========
 Point  Subject and what would settle it                                        Section
 =====  ======================================================================  ========
-1      The top's static IR drop against its 2% share at the facing SRAM        9
-       columns. Settled by analysing the top grid at placement and then on
-       the routed layout.
-2      A sweep bound that includes releases. The held write of each release    4.5
+1      A sweep bound that includes releases. The held write of each release    4.5
        stops sweep reads, and one slice with many stalled transfers can
        release at every third edge. Settled by a derived bound, or by a
        slice-level run with every transfer of one slice stalled under a
        metadata write at every other cycle, together with the top
        testbench's ``SWEEP_MAX`` under the workload and after a failed path.
-3      The SRAM read and address-setup figures rest on typical-only views.     3.1
+2      The SRAM read and address-setup figures rest on typical-only views.     3.1
        Settled by an SRAM view with corners.
 =====  ======================================================================  ========
