@@ -30,6 +30,15 @@ R8    rdv_slice   cc8b5b8    sign-off       +41.1     0         +12.0      0    
 R9    both        fa6c127    CI, clean      --        --        --         --        --     14 of 14 steps
 R10   rdv_top     72a8906    final          +104.7    0         +8.0       15        0      823.0 um2; port buffer, removal
 R11   rdv_top     b1547a0    final          +101.1    0         +8.4       15        0      824.4 um2; flat +33.7, +9.2
+R12   both        1969266    sign-off       +100.3    0         +6.4       15        0      slice PASS, top FAIL, 2 checks
+R13   both        d48f8be    sign-off       +100.3    0         +6.4       15        0      SIGNOFF PASS at both levels
+R14   both        8be7e6f    CI, clean      --        --        --         --        --     22 of 22 steps
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
+
+Rows R12 and R13 give the top's figures; the slice's are those of R8.
+
+The RTL is frozen at commit ``72a8906``. Runs R10 to R14 ran that RTL, and
+a later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, written in its commit message.
