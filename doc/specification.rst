@@ -1040,9 +1040,12 @@ top standard-cell area                                      523 um2
 SLVT share of the top                                       0.4%
 slice outline and utilization       120 x 112 um, 54%       86.832 x 110.160 um, 54.6%
 die outline                         560 x 236 um            562.464 x 234.360 um
-longest scan chain                                          not yet stitched
-hold buffer area share                                      not yet, no clock tree
+longest scan chain                                          967 flops, every slice chain
+hold buffer area share                                      2.92% slice, 3.05% top
 ==================================  ======================  =======================================
+
+The last two rows come from the routed levels signed off in run R13. The
+chained spine OR (section 7.3) took the top to 3,421 cells.
 
 14. Open points
 ===============
