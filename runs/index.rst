@@ -33,6 +33,7 @@ R11   rdv_top     b1547a0    final          +101.1    0         +8.4       15   
 R12   both        1969266    sign-off       +100.3    0         +6.4       15        0      slice PASS, top FAIL, 2 checks
 R13   both        d48f8be    sign-off       +100.3    0         +6.4       15        0      SIGNOFF PASS at both levels
 R14   both        8be7e6f    CI, clean      --        --        --         --        --     22 of 22 steps
+R15   both        cf81c3d    sign-off       +100.3    0         +6.4       15        0      clean checkout, PASS at both
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
