@@ -96,3 +96,12 @@ max = 10
 [[goal]]
 figure = "bench_sweep_ns"               # longest full timeout sweep under load
 max = 2000
+[[goal]]
+figure = "bench_hot_sweep_ns"           # longest full timeout sweep, one hot transfer every cycle
+max = 2000
+
+# Outline, added at RTL freeze: eight slices at 54% utilization, channels of
+# at most 12 um and strips sized to the top's own logic and pins, at 2.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 100000
