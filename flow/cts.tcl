@@ -21,7 +21,8 @@ estimate_parasitics -placement
 # leaf buffer: the nearest leaf then broke the clock slew limit, and a buffer
 # of their own clocked them 40 ps later still, with four times the hold misses.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -no_inverters \
-    -max_sink_slew $cts_sink_slew -max_slew $cts_tree_slew -max_skew $cts_max_skew
+    -max_sink_slew $cts_sink_slew -max_slew $cts_tree_slew -max_skew $cts_max_skew \
+    -distance_between_buffers $cts_buffer_distance
 report_cts
 
 # ----------------------------------------------------------------------------
@@ -33,9 +34,9 @@ report_cts
 # adds the difference, one buffer at a time.  The chain scales less from
 # the slow to the fast corner than the clk tree with the slices' own, so
 # the gap is taken as the mean of both corners.  Placement estimates are
-# used, since global routes read the clk tree 50 to 70 ps later than
-# extraction after detailed routing does, and the clk_axi tree within
-# about 10 ps of it.
+# used, less their measured excess over extraction on the clk side, since
+# global routes read the clk tree 50 to 70 ps later than extraction after
+# detailed routing does, and the clk_axi tree within about 5 ps of it.
 if {$design eq "rdv_top"} {
     set block [ord::get_db_block]
     set slices_east 0
@@ -58,6 +59,7 @@ if {$design eq "rdv_top"} {
         set gap 0.0
         foreach corner $repair_corners {
             lassign [arrival_spread $east_pins $leader_clock $corner] count target
+            set target [expr {$target - [dict get $leader_estimate_excess $corner]}]
             lassign [arrival_spread $follower_pins $follower_clock $corner] - mean
             puts [format "%-4s %s %.1f ps east of the slices (%d registers), %s %.1f ps, %d delay buffers" \
                       $corner $leader_clock $target $count $follower_clock $mean $added]

@@ -57,8 +57,8 @@ set macro_row_halo {1.08 0.54}            ;# rows cut around every macro, x and 
 # Slice
 set slice_utilization     54.0            ;# %, scan flops, taps and macros over the core
 set utilization_tolerance 2.0             ;# points either side, once placed
-set slice_aspect          1.07            ;# width over height
-set slice_min_height      108.0           ;# record bank and the spine-edge strip
+set slice_aspect          1.08            ;# width over height, the record banks standing
+set slice_min_height      88.0            ;# record bank and a 4 um spine-edge band
 set record_master         fakeram_256x128
 set meta_master           fakeram7_256x32
 set record_instances      {u_rec_bank0 u_rec_bank1}
@@ -67,7 +67,7 @@ set meta_gap              10.0            ;# record pin edge to metadata back
 set pin_keepout           3.0             ;# soft blockage before every SRAM pin edge
 set spine_pin_layer       M5
 set spine_pin_size        {0.024 0.240}
-set spine_pin_span        0.90            ;# share of the spine edge given to pins
+set spine_pin_span        0.62            ;# share of the spine edge given to pins, between the record banks
 
 # Spine-edge pin order, west to east, with clk between the two groups
 set spine_pins_west {
@@ -83,7 +83,7 @@ set spine_pins_east {
 set top_aspect      2.4
 set spine_channel   12.0
 set column_channel  10.0
-set min_strip       15.0                  ;# narrowest west or east strip
+set min_strip       22.0                  ;# 108 north pins of the east strip, every fourth M5 track
 set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
 set north_row       {u_slice0 u_slice1 u_slice2 u_slice3}
 set south_row       {u_slice4 u_slice5 u_slice6 u_slice7}
@@ -158,8 +158,9 @@ set clock_wire_layer  M5                  ;# tree wires are estimated as M5, not
 set cts_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer   BUFx12f_ASAP7_75t_L
 set cts_sink_slew     60                  ;# ps at SS, the clock-pin slew limit
-set cts_tree_slew     45                  ;# ps, keeps the trunk inputs under 60 once routed
+set cts_tree_slew     30                  ;# ps, keeps the 111 um trunk branches under 60 once routed
 set cts_max_skew      30                  ;# ps, port registers within 30 ps of the mean
+set cts_buffer_distance 60                ;# um, the top's trunk branches run 111 um along the spine
 
 # Top: the slices' clock pins are sinks with the tree delay of their model.
 # clk_axi is delayed at its root to the clk registers of the east strip.
@@ -167,6 +168,10 @@ set leader_clock      clk
 set follower_clock    clk_axi
 set delay_buffer      BUFx4_ASAP7_75t_L
 set delay_limit       24                  ;# buffers at most in the delay chain
+# Placement estimates read the clk tree at the crossing registers later than
+# extraction of the routed top does (run R16: 19 ps at SS, 10 ps at FF); the
+# chain aims at the extracted arrival.
+set leader_estimate_excess {SS 19.0 FF 10.0}
 set unbudgeted_ports  {rst_n rst_axi_n scan_mode scan_en}   ;# bounds or case analysis, no budget
 
 # ----------------------------------------------------------------------------
