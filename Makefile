@@ -85,7 +85,7 @@ check-cells-placed: build/rdv_slice/detail_place.def
 # and then the top, and the project's own checks below.
 # The check-hold-% and check-floorplan-routed-% patterns stay off .PHONY,
 # whose targets no pattern rule serves.
-.PHONY: signoff flat-timing scan-check-routed check-cells-all
+.PHONY: signoff flat-timing scan-check-routed check-cells-all check-clock-balance
 signoff:
 	scripts/run_signoff
 
@@ -105,6 +105,10 @@ check-cells-all: $(CELL_CHECKS)
 	    scripts/check_cells $$macros $$file || status=1; \
 	done; exit $$status
 
+# clk_axi within 10 ps of clk at the crossing registers, SS and FF
+check-clock-balance: build/rdv_top/final.odb
+	PNR="$(PNR_PIN) $(PNR)" scripts/check_clock_balance
+
 check-hold-%: build/%/final.odb
 	PNR="$(PNR_PIN) $(PNR)" scripts/check_hold_buffers $*
 
@@ -114,8 +118,8 @@ check-floorplan-routed-%: build/%/final.def
 # Supply feed points of the top's bumps, written into its sign-off
 # configuration from the routed grid
 .PHONY: power-sources
-power-sources: build/rdv_top/final.def build/rdv_slice/rdv_slice.lef
-	$(PYTHON) scripts/bump_sources.py --def $< --slice-lef build/rdv_slice/rdv_slice.lef --config signoff/rdv_top.toml
+power-sources: build/rdv_top/final.def
+	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/rdv_top.toml
 
 # ----------------------------------------------------------------------------
 # Hand-off views

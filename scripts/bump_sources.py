@@ -2,16 +2,19 @@
 # ============================================================================
 # bump_sources.py  Supply feed points of the top's bumps
 # ============================================================================
-# Each rail has bumps on a lattice of about 50 um, VDD over the column
-# channels and slice centres and VSS halfway between. A bump feeds its
-# rail's M9 straps at every crossing with its M8 straps under the pad.
+# Each rail has bumps on a lattice of 48 x 50 um.  Rows lie 25 and 75 um
+# either side of the die's centre line; VSS columns stand on the die's
+# centre and every 48 um from it, VDD columns halfway between.  A bump feeds
+# its rail's M9 straps at every crossing with its M8 straps under the pad.
 
 import argparse
 import re
 import sys
 
 PAD = 16.0                  # um, bump pad edge
-ROW_PITCH = 50.0            # um, bump rows about the die centre
+ROW_PITCH = 50.0            # um, between bump rows
+COLUMN_PITCH = 48.0         # um, between one rail's bump columns
+EDGE = 12.0                 # um, die edge to the nearest pad edge at least
 BEGIN = "# Power sources, written by scripts/bump_sources.py from the routed top"
 END = "# End of power sources"
 
@@ -20,10 +23,6 @@ def read_def(path):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    slices = {}
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    for name, x, y in re.findall(r"-\s+(u_slice\d+)\s+rdv_slice\s+\+\s+\w+\s+\(\s*(\S+)\s+(\S+)\s*\)", components):
-        slices[name] = (int(x) / units, int(y) / units)
     straps = {}
     special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
     for block in special.split(" ;"):
@@ -42,33 +41,28 @@ def read_def(path):
                 lines["M9"].add(x0)
             elif layer == "M8" and y0 == y1:
                 lines["M8"].add(y0)
-    return die, slices, straps
+    return die, straps
 
 
-def bump_columns(die, slices, slice_width):
-    west = sorted({x for x, _ in slices.values()})
-    if len(west) < 2:
-        raise ValueError("fewer than two slice columns")
-    centres = [x + slice_width / 2 for x in west]
-    pitch = (centres[1] - centres[0]) / 2
-    start = centres[0]
-    while start - pitch >= die[0] + PAD / 2:
-        start -= pitch
-    columns = []
-    x = start
-    while x <= die[2] - PAD / 2:
-        columns.append(round(x, 3))
-        x += pitch
-    return columns, pitch
+def bump_columns(die):
+    centre = (die[0] + die[2]) / 2
+    reach = (die[2] - die[0]) / 2 - EDGE - PAD / 2
+    steps = int(reach // (COLUMN_PITCH / 2))
+    vss = sorted(round(centre + k * COLUMN_PITCH / 2, 3) for k in range(-steps, steps + 1) if k % 2 == 0)
+    vdd = sorted(round(centre + k * COLUMN_PITCH / 2, 3) for k in range(-steps, steps + 1) if k % 2 != 0)
+    return vdd, vss
 
 
 def bump_rows(die):
     centre = (die[1] + die[3]) / 2
-    rows = [centre]
-    offset = ROW_PITCH
-    while centre - offset >= die[1] + PAD / 2:
+    reach = (die[3] - die[1]) / 2 - EDGE - PAD / 2
+    rows = []
+    offset = ROW_PITCH / 2
+    while offset <= reach:
         rows += [centre - offset, centre + offset]
         offset += ROW_PITCH
+    if not rows:
+        raise ValueError("the die is too low for a bump row")
     return sorted(round(y, 3) for y in rows)
 
 
@@ -86,24 +80,19 @@ def feed_points(bumps, lines):
 def main():
     parser = argparse.ArgumentParser(description="Supply feed points of the top's bumps")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--slice-lef", required=True, help="the slice's abstract, for its width")
     parser.add_argument("--config", required=True, help="sign-off configuration to update")
     args = parser.parse_args()
 
-    die, slices, straps = read_def(args.def_file)
-    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", open(args.slice_lef).read(), re.M)
-    if not size:
-        sys.exit(f"bump_sources: no SIZE in {args.slice_lef}")
-    slice_width = float(size.group(1))
+    die, straps = read_def(args.def_file)
     if "VDD" not in straps or "VSS" not in straps:
         sys.exit("bump_sources: no VDD or VSS straps on M8 and M9")
-    columns, pitch = bump_columns(die, slices, slice_width)
+    vdd_columns, vss_columns = bump_columns(die)
     rows = bump_rows(die)
-    vdd = [(x, y) for x in columns for y in rows]
-    vss = [(round(x + pitch / 2, 3), y) for x in columns for y in rows if x + pitch / 2 <= die[2] - PAD / 2]
+    vdd = [(x, y) for x in vdd_columns for y in rows]
+    vss = [(x, y) for x in vss_columns for y in rows]
 
     block = [BEGIN,
-             f"# {len(vdd)} VDD and {len(vss)} VSS bumps, {pitch:.1f} x {ROW_PITCH:.1f} um a rail, {PAD:.0f} um pads",
+             f"# {len(vdd)} VDD and {len(vss)} VSS bumps, {COLUMN_PITCH:.0f} x {ROW_PITCH:.0f} um a rail, {PAD:.0f} um pads",
              "[power]"]
     for net, bumps in (("VDD", vdd), ("VSS", vss)):
         points = feed_points(bumps, straps[net])
@@ -121,7 +110,7 @@ def main():
     else:
         text = text.rstrip("\n") + "\n\n" + "\n".join(block) + "\n"
     open(args.config, "w").write(text)
-    print(f"bump_sources: {len(vdd)} VDD and {len(vss)} VSS bumps, pitch {pitch:.1f} um, rows {rows}")
+    print(f"bump_sources: {len(vdd)} VDD and {len(vss)} VSS bumps, rows {rows}, VDD columns {vdd_columns}, VSS columns {vss_columns}")
 
 
 if __name__ == "__main__":

@@ -91,250 +91,145 @@ modes  = ["func"]
 reason = "rst_axi_n drives the AXI synchronizer alone (specification, section 6)"
 
 # Power sources, written by scripts/bump_sources.py from the routed top
-# 55 VDD and 55 VSS bumps, 48.4 x 50.0 um a rail, 16 um pads
+# 40 VDD and 36 VSS bumps, 48 x 50 um a rail, 16 um pads
 [power]
 sources.VDD = [
-  ["M9", 39.864, 16.480],
-  ["M9", 39.864, 59.680],
-  ["M9", 39.864, 70.480],
-  ["M9", 39.864, 113.680],
-  ["M9", 39.864, 124.480],
-  ["M9", 39.864, 167.680],
-  ["M9", 39.864, 210.880],
-  ["M9", 39.864, 221.680],
-  ["M9", 83.064, 16.480],
-  ["M9", 93.864, 16.480],
-  ["M9", 83.064, 59.680],
+  ["M9", 29.064, 27.280],
+  ["M9", 29.064, 70.480],
+  ["M9", 29.064, 81.280],
+  ["M9", 29.064, 124.480],
+  ["M9", 29.064, 178.480],
+  ["M9", 72.264, 27.280],
+  ["M9", 83.064, 27.280],
+  ["M9", 72.264, 70.480],
+  ["M9", 72.264, 81.280],
   ["M9", 83.064, 70.480],
-  ["M9", 93.864, 59.680],
-  ["M9", 93.864, 70.480],
-  ["M9", 83.064, 113.680],
+  ["M9", 83.064, 81.280],
+  ["M9", 72.264, 124.480],
   ["M9", 83.064, 124.480],
-  ["M9", 93.864, 113.680],
-  ["M9", 93.864, 124.480],
-  ["M9", 83.064, 167.680],
-  ["M9", 93.864, 167.680],
-  ["M9", 83.064, 210.880],
-  ["M9", 83.064, 221.680],
-  ["M9", 93.864, 210.880],
-  ["M9", 93.864, 221.680],
-  ["M9", 137.064, 16.480],
-  ["M9", 137.064, 59.680],
-  ["M9", 137.064, 70.480],
-  ["M9", 137.064, 113.680],
-  ["M9", 137.064, 124.480],
-  ["M9", 137.064, 167.680],
-  ["M9", 137.064, 210.880],
-  ["M9", 137.064, 221.680],
-  ["M9", 180.264, 16.480],
-  ["M9", 191.064, 16.480],
-  ["M9", 180.264, 59.680],
-  ["M9", 180.264, 70.480],
-  ["M9", 191.064, 59.680],
-  ["M9", 191.064, 70.480],
-  ["M9", 180.264, 113.680],
-  ["M9", 180.264, 124.480],
-  ["M9", 191.064, 113.680],
-  ["M9", 191.064, 124.480],
-  ["M9", 180.264, 167.680],
-  ["M9", 191.064, 167.680],
-  ["M9", 180.264, 210.880],
-  ["M9", 180.264, 221.680],
-  ["M9", 191.064, 210.880],
-  ["M9", 191.064, 221.680],
-  ["M9", 234.264, 16.480],
-  ["M9", 234.264, 59.680],
-  ["M9", 234.264, 70.480],
-  ["M9", 234.264, 113.680],
-  ["M9", 234.264, 124.480],
-  ["M9", 234.264, 167.680],
-  ["M9", 234.264, 210.880],
-  ["M9", 234.264, 221.680],
-  ["M9", 277.464, 16.480],
-  ["M9", 288.264, 16.480],
-  ["M9", 277.464, 59.680],
-  ["M9", 277.464, 70.480],
-  ["M9", 288.264, 59.680],
-  ["M9", 288.264, 70.480],
-  ["M9", 277.464, 113.680],
-  ["M9", 277.464, 124.480],
-  ["M9", 288.264, 113.680],
-  ["M9", 288.264, 124.480],
-  ["M9", 277.464, 167.680],
-  ["M9", 288.264, 167.680],
-  ["M9", 277.464, 210.880],
-  ["M9", 277.464, 221.680],
-  ["M9", 288.264, 210.880],
-  ["M9", 288.264, 221.680],
-  ["M9", 331.464, 16.480],
-  ["M9", 331.464, 59.680],
-  ["M9", 331.464, 70.480],
-  ["M9", 331.464, 113.680],
-  ["M9", 331.464, 124.480],
-  ["M9", 331.464, 167.680],
-  ["M9", 331.464, 210.880],
-  ["M9", 331.464, 221.680],
-  ["M9", 374.664, 16.480],
-  ["M9", 385.464, 16.480],
-  ["M9", 374.664, 59.680],
-  ["M9", 374.664, 70.480],
-  ["M9", 385.464, 59.680],
-  ["M9", 385.464, 70.480],
-  ["M9", 374.664, 113.680],
-  ["M9", 374.664, 124.480],
-  ["M9", 385.464, 113.680],
-  ["M9", 385.464, 124.480],
-  ["M9", 374.664, 167.680],
-  ["M9", 385.464, 167.680],
-  ["M9", 374.664, 210.880],
-  ["M9", 374.664, 221.680],
-  ["M9", 385.464, 210.880],
-  ["M9", 385.464, 221.680],
-  ["M9", 428.664, 16.480],
-  ["M9", 428.664, 59.680],
-  ["M9", 428.664, 70.480],
-  ["M9", 428.664, 113.680],
-  ["M9", 428.664, 124.480],
-  ["M9", 428.664, 167.680],
-  ["M9", 428.664, 210.880],
-  ["M9", 428.664, 221.680],
-  ["M9", 471.864, 16.480],
-  ["M9", 482.664, 16.480],
-  ["M9", 471.864, 59.680],
-  ["M9", 471.864, 70.480],
-  ["M9", 482.664, 59.680],
-  ["M9", 482.664, 70.480],
-  ["M9", 471.864, 113.680],
-  ["M9", 471.864, 124.480],
-  ["M9", 482.664, 113.680],
-  ["M9", 482.664, 124.480],
-  ["M9", 471.864, 167.680],
-  ["M9", 482.664, 167.680],
-  ["M9", 471.864, 210.880],
-  ["M9", 471.864, 221.680],
-  ["M9", 482.664, 210.880],
-  ["M9", 482.664, 221.680],
-  ["M9", 525.864, 16.480],
-  ["M9", 525.864, 59.680],
-  ["M9", 525.864, 70.480],
-  ["M9", 525.864, 113.680],
-  ["M9", 525.864, 124.480],
-  ["M9", 525.864, 167.680],
-  ["M9", 525.864, 210.880],
-  ["M9", 525.864, 221.680],
+  ["M9", 72.264, 178.480],
+  ["M9", 83.064, 178.480],
+  ["M9", 126.264, 27.280],
+  ["M9", 126.264, 70.480],
+  ["M9", 126.264, 81.280],
+  ["M9", 126.264, 124.480],
+  ["M9", 126.264, 178.480],
+  ["M9", 169.464, 27.280],
+  ["M9", 169.464, 70.480],
+  ["M9", 169.464, 81.280],
+  ["M9", 169.464, 124.480],
+  ["M9", 169.464, 178.480],
+  ["M9", 212.664, 27.280],
+  ["M9", 223.464, 27.280],
+  ["M9", 212.664, 70.480],
+  ["M9", 212.664, 81.280],
+  ["M9", 223.464, 70.480],
+  ["M9", 223.464, 81.280],
+  ["M9", 212.664, 124.480],
+  ["M9", 223.464, 124.480],
+  ["M9", 212.664, 178.480],
+  ["M9", 223.464, 178.480],
+  ["M9", 266.664, 27.280],
+  ["M9", 266.664, 70.480],
+  ["M9", 266.664, 81.280],
+  ["M9", 266.664, 124.480],
+  ["M9", 266.664, 178.480],
+  ["M9", 309.864, 27.280],
+  ["M9", 320.664, 27.280],
+  ["M9", 309.864, 70.480],
+  ["M9", 309.864, 81.280],
+  ["M9", 320.664, 70.480],
+  ["M9", 320.664, 81.280],
+  ["M9", 309.864, 124.480],
+  ["M9", 320.664, 124.480],
+  ["M9", 309.864, 178.480],
+  ["M9", 320.664, 178.480],
+  ["M9", 363.864, 27.280],
+  ["M9", 363.864, 70.480],
+  ["M9", 363.864, 81.280],
+  ["M9", 363.864, 124.480],
+  ["M9", 363.864, 178.480],
+  ["M9", 407.064, 27.280],
+  ["M9", 417.864, 27.280],
+  ["M9", 407.064, 70.480],
+  ["M9", 407.064, 81.280],
+  ["M9", 417.864, 70.480],
+  ["M9", 417.864, 81.280],
+  ["M9", 407.064, 124.480],
+  ["M9", 417.864, 124.480],
+  ["M9", 407.064, 178.480],
+  ["M9", 417.864, 178.480],
+  ["M9", 461.064, 27.280],
+  ["M9", 461.064, 70.480],
+  ["M9", 461.064, 81.280],
+  ["M9", 461.064, 124.480],
+  ["M9", 461.064, 178.480],
 ]
 sources.VSS = [
-  ["M9", 58.864, 13.880],
+  ["M9", 48.064, 24.680],
   ["M9", 58.864, 24.680],
-  ["M9", 69.664, 13.880],
-  ["M9", 69.664, 24.680],
-  ["M9", 58.864, 67.880],
-  ["M9", 69.664, 67.880],
-  ["M9", 58.864, 111.080],
+  ["M9", 48.064, 78.680],
+  ["M9", 58.864, 78.680],
+  ["M9", 48.064, 121.880],
+  ["M9", 48.064, 132.680],
   ["M9", 58.864, 121.880],
-  ["M9", 69.664, 111.080],
-  ["M9", 69.664, 121.880],
-  ["M9", 58.864, 165.080],
-  ["M9", 69.664, 165.080],
-  ["M9", 58.864, 219.080],
-  ["M9", 69.664, 219.080],
-  ["M9", 112.864, 13.880],
-  ["M9", 112.864, 24.680],
-  ["M9", 112.864, 67.880],
-  ["M9", 112.864, 111.080],
-  ["M9", 112.864, 121.880],
-  ["M9", 112.864, 165.080],
-  ["M9", 112.864, 219.080],
-  ["M9", 156.064, 13.880],
-  ["M9", 156.064, 24.680],
-  ["M9", 166.864, 13.880],
-  ["M9", 166.864, 24.680],
-  ["M9", 156.064, 67.880],
-  ["M9", 166.864, 67.880],
-  ["M9", 156.064, 111.080],
-  ["M9", 156.064, 121.880],
-  ["M9", 166.864, 111.080],
-  ["M9", 166.864, 121.880],
-  ["M9", 156.064, 165.080],
-  ["M9", 166.864, 165.080],
-  ["M9", 156.064, 219.080],
-  ["M9", 166.864, 219.080],
-  ["M9", 210.064, 13.880],
-  ["M9", 210.064, 24.680],
-  ["M9", 210.064, 67.880],
-  ["M9", 210.064, 111.080],
-  ["M9", 210.064, 121.880],
-  ["M9", 210.064, 165.080],
-  ["M9", 210.064, 219.080],
-  ["M9", 253.264, 13.880],
-  ["M9", 253.264, 24.680],
-  ["M9", 264.064, 13.880],
-  ["M9", 264.064, 24.680],
-  ["M9", 253.264, 67.880],
-  ["M9", 264.064, 67.880],
-  ["M9", 253.264, 111.080],
-  ["M9", 253.264, 121.880],
-  ["M9", 264.064, 111.080],
-  ["M9", 264.064, 121.880],
-  ["M9", 253.264, 165.080],
-  ["M9", 264.064, 165.080],
-  ["M9", 253.264, 219.080],
-  ["M9", 264.064, 219.080],
-  ["M9", 307.264, 13.880],
-  ["M9", 307.264, 24.680],
-  ["M9", 307.264, 67.880],
-  ["M9", 307.264, 111.080],
-  ["M9", 307.264, 121.880],
-  ["M9", 307.264, 165.080],
-  ["M9", 307.264, 219.080],
-  ["M9", 350.464, 13.880],
-  ["M9", 350.464, 24.680],
-  ["M9", 361.264, 13.880],
-  ["M9", 361.264, 24.680],
-  ["M9", 350.464, 67.880],
-  ["M9", 361.264, 67.880],
-  ["M9", 350.464, 111.080],
-  ["M9", 350.464, 121.880],
-  ["M9", 361.264, 111.080],
-  ["M9", 361.264, 121.880],
-  ["M9", 350.464, 165.080],
-  ["M9", 361.264, 165.080],
-  ["M9", 350.464, 219.080],
-  ["M9", 361.264, 219.080],
-  ["M9", 404.464, 13.880],
-  ["M9", 404.464, 24.680],
-  ["M9", 404.464, 67.880],
-  ["M9", 404.464, 111.080],
-  ["M9", 404.464, 121.880],
-  ["M9", 404.464, 165.080],
-  ["M9", 404.464, 219.080],
-  ["M9", 447.664, 13.880],
-  ["M9", 447.664, 24.680],
-  ["M9", 458.464, 13.880],
-  ["M9", 458.464, 24.680],
-  ["M9", 447.664, 67.880],
-  ["M9", 458.464, 67.880],
-  ["M9", 447.664, 111.080],
-  ["M9", 447.664, 121.880],
-  ["M9", 458.464, 111.080],
-  ["M9", 458.464, 121.880],
-  ["M9", 447.664, 165.080],
-  ["M9", 458.464, 165.080],
-  ["M9", 447.664, 219.080],
-  ["M9", 458.464, 219.080],
-  ["M9", 501.664, 13.880],
-  ["M9", 501.664, 24.680],
-  ["M9", 501.664, 67.880],
-  ["M9", 501.664, 111.080],
-  ["M9", 501.664, 121.880],
-  ["M9", 501.664, 165.080],
-  ["M9", 501.664, 219.080],
-  ["M9", 544.864, 13.880],
-  ["M9", 544.864, 24.680],
-  ["M9", 544.864, 67.880],
-  ["M9", 544.864, 111.080],
-  ["M9", 544.864, 121.880],
-  ["M9", 544.864, 165.080],
-  ["M9", 544.864, 219.080],
+  ["M9", 58.864, 132.680],
+  ["M9", 48.064, 175.880],
+  ["M9", 58.864, 175.880],
+  ["M9", 102.064, 24.680],
+  ["M9", 102.064, 78.680],
+  ["M9", 102.064, 121.880],
+  ["M9", 102.064, 132.680],
+  ["M9", 102.064, 175.880],
+  ["M9", 145.264, 24.680],
+  ["M9", 145.264, 78.680],
+  ["M9", 145.264, 121.880],
+  ["M9", 145.264, 132.680],
+  ["M9", 145.264, 175.880],
+  ["M9", 188.464, 24.680],
+  ["M9", 199.264, 24.680],
+  ["M9", 188.464, 78.680],
+  ["M9", 199.264, 78.680],
+  ["M9", 188.464, 121.880],
+  ["M9", 188.464, 132.680],
+  ["M9", 199.264, 121.880],
+  ["M9", 199.264, 132.680],
+  ["M9", 188.464, 175.880],
+  ["M9", 199.264, 175.880],
+  ["M9", 242.464, 24.680],
+  ["M9", 242.464, 78.680],
+  ["M9", 242.464, 121.880],
+  ["M9", 242.464, 132.680],
+  ["M9", 242.464, 175.880],
+  ["M9", 285.664, 24.680],
+  ["M9", 296.464, 24.680],
+  ["M9", 285.664, 78.680],
+  ["M9", 296.464, 78.680],
+  ["M9", 285.664, 121.880],
+  ["M9", 285.664, 132.680],
+  ["M9", 296.464, 121.880],
+  ["M9", 296.464, 132.680],
+  ["M9", 285.664, 175.880],
+  ["M9", 296.464, 175.880],
+  ["M9", 339.664, 24.680],
+  ["M9", 339.664, 78.680],
+  ["M9", 339.664, 121.880],
+  ["M9", 339.664, 132.680],
+  ["M9", 339.664, 175.880],
+  ["M9", 382.864, 24.680],
+  ["M9", 393.664, 24.680],
+  ["M9", 382.864, 78.680],
+  ["M9", 393.664, 78.680],
+  ["M9", 382.864, 121.880],
+  ["M9", 382.864, 132.680],
+  ["M9", 393.664, 121.880],
+  ["M9", 393.664, 132.680],
+  ["M9", 382.864, 175.880],
+  ["M9", 393.664, 175.880],
+  ["M9", 436.864, 24.680],
+  ["M9", 436.864, 78.680],
+  ["M9", 436.864, 121.880],
+  ["M9", 436.864, 132.680],
+  ["M9", 436.864, 175.880],
 ]
 # End of power sources
