@@ -812,34 +812,45 @@ east strip holds the egress, the counters and the register block. The top
 routes over the slices only on M7, which is vertical, so every west-to-east
 signal runs in the spine.
 
-The outline as placed is derived below.
+The outline as placed is derived below. The slice's height is set by its
+record banks, which stand upright with their pin edges facing the slice
+centre, and its area by the 54% utilization. The die's height is two slices
+and the spine, and its width follows from the 2.4:1 ratio, which leaves the
+strips at the width that their north pin fields need.
 
 ===============================  ================================================  =====================
 Item                             Derivation                                        Result
 ===============================  ================================================  =====================
 record banks (LEF outline)       2 x 16.72 x 84.00 um                              2,809 um2
 metadata banks (LEF outline)     2 x 8.36 x 42.00 um                               702 um2
-standard cells, slice            first synthesis                                   1,241 um2
-slice core                       85.104 x 108.000 um                               9,191 um2
-slice die                        core and its margin                               86.832 x 110.160 um
+standard cells, slice            synthesis, scan flops at their swapped size       1,382 um2
+slice core area                  (1,382 + 3,511) / (0.54 - taps)                   about 9,170 um2
+slice core                       width 1.08 x height, height over 88 um            99.360 x 92.340 um
+slice die                        core and its margin                               101.088 x 94.500 um
 slice utilization                after detailed placement, target 54%              54.6%
 column channel                                                                     9.984 um
 spine                                                                              11.88 um
-strips                           west and east, each                               91.728 um
-top core width                   4 x 86.832 + 3 x 9.984 + 2 x 91.728               560.736 um
-top core height                  2 x 110.160 + 11.88                               232.200 um
-top die                          core and its margin                               562.464 x 234.360 um
-aspect ratio                     562.464 / 234.360                                 2.40:1
+top core height                  2 x 94.500 + 11.88                                200.880 um
+top die height                   core and its margin                               203.040 um
+top die width                    2.4 x 203.040, on the 0.432 um grid               487.296 um
+strips                           (485.568 - 4 x 101.088 - 3 x 9.984) / 2           25.632 um
+top die area                     487.296 x 203.040                                 98,940 um2
+aspect ratio                     487.296 / 203.040                                 2.40:1
 ===============================  ================================================  =====================
 
-The Liberty views give the four macros 3,440 um2, which is the figure in
-synthesis reports. Placement uses the LEF outlines. At the synthesized size
-the strips are mostly empty, since the top's own cells take 523 um2.
+The strips must be at least 22 um wide. The east strip takes 108 pins on its
+north edge (``clk_axi``, ``rst_axi_n`` and the 106 AXI pins), on every
+fourth M5 track of 48 nm, which needs 20.7 um, and the west strip takes 41.
+The top's own cells take about 830 um2 after repair, so the strips hold them
+at low density along the spine. The earlier outline of 562.464 x 234.360 um
+(131,819 um2, runs R5 to R15) padded the strips to 91.7 um each to reach
+the ratio with upright 86.8 x 110.2 um slices.
 
-In die coordinates the column centres lie at x = 136.0, 232.8, 329.6 and
-426.5 um. The far column centre is about 335 um along the spine from the
-inner edge of the strip that serves it, plus a few micrometres to the spine
-edge.
+In die coordinates the column centres lie at x = 77.0, 188.1, 299.2 and
+410.3 um, symmetric about the die centre at 243.6 um. The far column centre
+is about 384 um along the spine from the inner edge of the strip that
+serves it, plus a few micrometres to the spine edge, within the 560 um run
+that the port budgets of section 5.5 allow for.
 
 7.2 Slice
 ---------
@@ -858,10 +869,13 @@ metadata bank 1                 north half, 10 um inboard of record bank 1      
 
 Soft placement blockages of 3 um lie before every SRAM pin edge and over
 the two 10 um channels. The record banks are 84 um tall, which leaves a band
-of 24 um along the spine edge across the full width of the core. The input,
-output and retransmit logic lie in that band, and the merge datapath sits
-between the macros' pin edges. The macros block only M1 to M4, so routes
-cross them on M5 and M6.
+of 8.3 um along the spine edge under them. The logic lies between the
+record banks' pin edges, 66.2 um apart: the merge datapath and the
+metadata paths in the north half between the metadata banks, and the
+input, output and retransmit logic towards the spine edge. The merge loop
+between the two record banks' pin edges is the slice's critical path
+(+53.0 ps at SS on the routed slice, run R16). The macros block only M1 to
+M4, so routes cross them on M5 and M6.
 
 7.3 Pins and spine
 ------------------
@@ -870,8 +884,12 @@ The slice has 163 signal pins, all on its spine edge on M5. From west to
 east they are placed in this order: ``evt_valid``, ``evt_data``, ``rst_n``,
 ``cfg_*``, ``scan_en``, ``scan_in[0]`` and ``scan_out[0]``, ``clk`` at the
 centre, ``scan_in[1]`` and ``scan_out[1]``, ``init_done``, ``sweep_done``,
-``bubble``, ``rtx_*`` and ``sts_*``. On vertical M5 at a 48 nm pitch the
-86.8 um edge has about 1,800 tracks, so the pins take under a tenth of them.
+``bubble``, ``rtx_*`` and ``sts_*``. They take the middle 62% of the
+101.1 um edge, between the record banks, where the logic lies. Spread over
+90% of the edge, they drew the logic towards the corners: the slice lost
+28 ps of setup and the top's global route doubled its overflow. On vertical
+M5 at a 48 nm pitch the 62.7 um pin field has about 1,300 tracks, so the
+pins take an eighth of them.
 
 The top's pins are placed by group. The ``evt_*`` pins lie on the west edge
 around the spine, and the ``sts_*`` and ``rtx_*`` pins on the east edge
@@ -905,14 +923,22 @@ over (run R10).
 The ``clk`` pin is on the north edge at the die's centre. Its tree drops on
 M7 to the spine and branches symmetrically to the eight slice clock pins,
 which sit at the centre of each slice's spine edge. The column centres are
-symmetric about the die centre (48.4 um and 145.2 um either side), so every
-branch has the same length. The top's own registers in the two strips are
+symmetric about the die centre (55.5 um and 166.6 um either side), so every
+branch has the same length. The branches along the spine are 111 um long,
+so the tree is buffered every 60 um at most with a 30 ps slew target,
+which keeps the trunk's buffer inputs under the 60 ps limit once routed. The top's own registers in the two strips are
 balanced to the slices' internal clock latency, taken from the slice
 Liberty.
 
 ``clk_axi`` enters on the north edge above the east strip. Its tree is
 balanced to ``clk`` there, because the two domains exchange data
-synchronously in the east strip.
+synchronously in the east strip. A chain of buffers at its root adds the
+difference. It is sized on placement estimates, which read the ``clk``
+tree at the crossing registers 19 ps later than extraction at SS and 10 ps
+later at FF (run R16), so the chain aims at the estimate less that excess.
+On the routed top ``clk_axi`` reaches its crossing registers 0.5 ps after
+``clk`` at SS and 4.4 ps before it at FF (``make check-clock-balance``,
+limit 10 ps, run R16).
 
 9. Power
 ========
@@ -940,12 +966,21 @@ logic of one slice                     about 7 mW
 As placed, the record banks of neighbouring slices face each other across a
 column channel, with the metadata banks 10 um inboard of them. The four banks
 of such a pair of half-slices draw 8.4 mW in about 80 x 84 um, about
-1.25 W/mm2 before the logic. Power enters at bumps on a 50 um pitch for each
-rail, with rows over the SRAM columns. Each bump feeds the M9 straps under
-its 16 um pad at every strap crossing, not at one point, to keep the top's
-drop within its share at these columns. On the routed top the drop is
-1.45% on VSS and 1.08% on VDD, worst over the SRAM columns of ``u_slice0``
-and ``u_slice1`` (run R12).
+1.25 W/mm2 before the logic.
+
+Power enters at bumps with 16 um pads. Each rail has its bumps on a lattice
+of 48 um by 50 um. The four bump rows lie 25 um and 75 um either side of
+the die's centre line, so every point of a slice is within 27 um of a row.
+VSS columns stand on the die's centre and every 48 um from it, and VDD
+columns halfway between, so the two rails alternate every 24 um along a
+row. A column or row whose pad would come within 12 um of the die edge is
+left out. On the 487.296 x 203.040 um die this gives 40 VDD and 36 VSS
+bumps. Each bump feeds its rail's M9 straps at every crossing with its M8
+straps under the pad, not at one point, to keep the top's drop within its
+share over the SRAM columns. ``make power-sources`` writes these points
+into the top's sign-off configuration from the routed grid. On the routed
+top of run R16 the drop is 1.59% on VSS and 1.58% on VDD, and 0.11% inside
+a slice (run R18).
 
 10. Test
 ========
@@ -1003,7 +1038,7 @@ Item                                   Figure                  Limit or capacity
 latency, west to east port             9 cycles                10 cycles               2.1
 event rate, spread load                900 M events/s          781 M chunks/s          2.2
 slice utilization, placed              54.6%                   54% target              7.1
-slice spine-edge pins                  163                     about 1,800 M5 tracks   7.3
+slice spine-edge pins                  163                     about 1,300 M5 tracks   7.3
 spine long wires                       232                     432 M4 and M6 tracks    7.3
 slice inputs, top's part               at most 535 ps          650 to 700 ps budget    5.5
 slice outputs, clock to pin            125 ps, 236 ps worst    326 ps kept             5.5
@@ -1038,14 +1073,15 @@ cells at the top                    13,000                  3,321 and the 8 slic
 flip-flops at the top                                       1,117
 top standard-cell area                                      523 um2
 SLVT share of the top                                       0.4%
-slice outline and utilization       120 x 112 um, 54%       86.832 x 110.160 um, 54.6%
-die outline                         560 x 236 um            562.464 x 234.360 um
+slice outline and utilization       120 x 112 um, 54%       101.088 x 94.500 um, 54.6%
+die outline                         560 x 236 um            487.296 x 203.040 um
 longest scan chain                                          967 flops, every slice chain
-hold buffer area share                                      2.92% slice, 3.05% top
+hold buffer area share                                      3.59% slice, 3.83% top
 ==================================  ======================  =======================================
 
-The last two rows come from the routed levels signed off in run R13. The
-chained spine OR (section 7.3) took the top to 3,421 cells.
+The outline rows come from the compact outline of run R16, and the last
+row from its routed levels (2.92% and 3.05% on the earlier outline, run
+R13). The chained spine OR (section 7.3) took the top to 3,421 cells.
 
 14. Open points
 ===============
