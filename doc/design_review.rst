@@ -280,6 +280,76 @@ runs and records no results. A case that no run exercises yet is marked
      - ``transfer_late_abort``. ``+test=race`` reopens an aborted ID only
        after its abort word has been taken.
 
+A review of the signed-off layout of run R13 gave the cases below, L-1 to
+L-6. Each row gives the finding, its severity, the fix and the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - L-1
+     - The 2.4:1 outline was reached by padding the strips to 91.7 um each,
+       a third of the die, for 824 um2 of cells. The die was 131,819 um2
+       against the 100,000 um2 outline goal.
+     - high
+     - Slices of 101.1 x 94.5 um with the record banks upright, strips of
+       25.6 um set by the ratio and at least the 22 um that the north pin
+       fields need (section 7.1).
+     - Run R16: 487.296 x 203.040 um, 98,940 um2, 54.6% slice utilization
+       placed. No whole sign-off has run on this outline yet.
+   * - L-2
+     - ``clk_axi`` reached its registers 25 ps after ``clk`` at SS, since
+       its delay chain was sized on placement estimates. That spends most
+       of the 35 ps uncertainty on the crossing paths.
+     - medium
+     - The chain aims at the estimate less its measured excess over
+       extraction at the crossing registers (section 8).
+       ``make check-clock-balance`` measures the routed top at SS and at FF,
+       one corner a session, and fails beyond 10 ps.
+     - Run R16: +0.5 ps at SS and -4.4 ps at FF. Sized as in R13, the
+       chain read +22.9 ps and +8.1 ps on R16's first layout.
+   * - L-3
+     - The bump rule of R13 (rows every 50 um about the centre line,
+       columns at half the slice pitch) leaves a 203 um die with three rows
+       and columns 56 um apart. Scaled on current per bump, the top's VSS
+       drop rises from 1.45% to about 3.3%.
+     - high
+     - Four rows 25 um and 75 um either side of the centre line, each
+       rail's columns 48 um apart (section 9).
+     - The top's sign-off IR check on run R16, routed: 1.59% on VSS and
+       1.58% on VDD, within the 2% share. The drop at placement was not
+       analysed.
+   * - L-4
+     - The scanner's forward from the write buffer (``buffer_hit0``, MC-3)
+       was never reached by a run, and the claim that it cannot fire was
+       not proved.
+     - medium
+     - A formal proof on the slice, or a directed test from its trace.
+     - Not covered yet.
+   * - L-5
+     - The claim that bit 9 of an extent's start in the used test is
+       unreachable is wrong on its face: an extent from 100 to 612 differs
+       in bit 9 alone. The claim that the merge register's match of a dead
+       entry changes no port was not proved either.
+     - low
+     - A directed run with extents that differ in single high bits, and a
+       proof or a run for the dead-entry match.
+     - Not covered yet.
+   * - L-6
+     - The 2 us sweep bound was measured at normal and hot load only. A
+       mass stall, in which every open transfer stalls in one sweep, was
+       not run.
+     - medium
+     - A bench run with every open transfer of every slice stalled in one
+       sweep at full event load, ``rtx_ready`` high and then toggling.
+     - Not covered yet (specification, section 14, point 1).
+
 2. Budgets confirmed
 ====================
 
