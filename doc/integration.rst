@@ -19,10 +19,15 @@ enter on the west edge, and status words and retransmit requests leave on
 the east edge. The clocks, resets, scan ports and the AXI4-Lite register
 port are on the north edge, and the south edge has no pins.
 
-Both levels are signed off (run R13). Section 9 lists what is known and
-left open. Layout figures in this document come from the routed layout of
-runs R11 to R13, which is the same at every commit since ``b1547a0``,
-unless the text names another source.
+These notes describe the outline signed off in run R13 (both levels,
+SIGNOFF PASS). From commit ``b883488`` the build lays the compact outline of
+run R16 instead: a block of 487.296 x 203.040 um holding slices of
+101.088 x 94.500 um, with 25.632 um strips, four bump rows and ``clk_axi``
+balanced to ``clk`` within 5 ps at the crossing registers (specification,
+sections 7 to 9). That outline has no whole sign-off yet, and the pin
+coordinates, insertion delays and IR figures below are those of R11 to R13
+until these notes are brought up to it. Section 9 lists what is known and
+left open.
 
 2. Hand-off views
 =================
