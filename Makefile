@@ -89,6 +89,12 @@ check-cells-placed: build/rdv_slice/detail_place.def
 signoff:
 	scripts/run_signoff
 
+# The release runs the same steps in the sign-off's release mode, from a
+# clean checkout into an empty build folder, and then gathers the views.
+.PHONY: release
+release:
+	scripts/run_release
+
 flat-timing: build/rdv_top/final.odb build/rdv_slice/final.odb $(VIEW)
 	PNR="$(PNR)" scripts/flat_timing
 
@@ -161,4 +167,4 @@ $(VIEW_OUT)/%.sdc: constraints/%.sdc
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views views signoff pictures check-floorplan bench mutants early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views views signoff release pictures check-floorplan bench mutants early equiv model"
