@@ -37,6 +37,7 @@ R15   both        cf81c3d    sign-off       +100.3    0         +6.4       15   
 R16   both        f3b7b89    final          +98.0     0         +9.9       4         0      compact outline, 98,940 um2
 R17   both        f3b7b89    CI, clean      --        --        --         --        --     23 of 23 steps
 R18   rdv_slice   f3b7b89    sign-off       +60.8     0         +11.9      9         0      SIGNOFF PASS, compact outline
+R19   both        5280cc5    sign-off       +105.0    0         +8.8       4         0      SIGNOFF PASS at both levels
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
