@@ -36,7 +36,11 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views for chip integration are written with timing_view set to 1,
+# because a port driver would be counted into every arc of the view.
+if {![info exists timing_view] || !$timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
