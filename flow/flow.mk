@@ -90,25 +90,40 @@ build/rdv_top/final.gds: build/rdv_top/final.def build/rdv_slice/final.gds build
 build/%.def: build/%.odb
 	@test -f $@
 
+# ----------------------------------------------------------------------------
+# Abstracts and timing models
+# ----------------------------------------------------------------------------
+# One session a corner writes each level's Liberty, and the SS session its
+# LEF too.  The top's model of a corner is timed on the slice's model of the
+# same corner.
+#
 # The top places and routes the slice as a block from the abstract of the
 # routed slice, timed on its extracted wires; ABSTRACT_STAGE=detail_place
-# starts the top before the slice is routed.
+# starts the top before the slice is routed.  The top's own views are
+# always written from its routed layout.
 ABSTRACT_STAGE ?= final
 ABSTRACT_INPUTS := build/rdv_slice/$(ABSTRACT_STAGE).odb $(if $(filter final,$(ABSTRACT_STAGE)),build/rdv_slice/final.spef)
 
-build/rdv_slice/final.spef: build/rdv_slice/final.odb
+build/%/final.spef: build/%/final.odb
 	@test -f $@
 
-build/rdv_slice/rdv_slice_%.lib: $(ABSTRACT_INPUTS) $(call stamp,flow/abstract.tcl)
-	DESIGN=rdv_slice TIMING_CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR_PIN) $(PNR) $(PNR_FLAGS) flow/abstract.tcl \
-	    > build/rdv_slice/abstract_$*.log 2>&1 || \
-	    { tail -n 30 build/rdv_slice/abstract_$*.log; exit 1; }
+# level_views LEVEL STAGE INPUTS
+define level_views
+build/$(1)/$(1)_%.lib: $(3) $$(call stamp,flow/abstract.tcl constraints/$(1).func.sdc)
+	DESIGN=$(1) TIMING_CORNER=$$* ABSTRACT_STAGE=$(2) $$(PNR_PIN) $$(PNR) $$(PNR_FLAGS) flow/abstract.tcl \
+	    > build/$(1)/abstract_$$*.log 2>&1 || \
+	    { tail -n 30 build/$(1)/abstract_$$*.log; exit 1; }
 
-build/rdv_slice/rdv_slice.lef: build/rdv_slice/rdv_slice_SS.lib
-	@test -f $@
+build/$(1)/$(1).lef: build/$(1)/$(1)_SS.lib
+	@test -f $$@
+endef
 
-.PHONY: slice-views
+$(eval $(call level_views,rdv_slice,$(ABSTRACT_STAGE),$(ABSTRACT_INPUTS)))
+$(eval $(call level_views,rdv_top,final,build/rdv_top/final.odb build/rdv_top/final.spef build/rdv_slice/rdv_slice_%.lib))
+
+.PHONY: slice-views top-views
 slice-views: build/rdv_slice/rdv_slice.lef build/rdv_slice/rdv_slice_SS.lib build/rdv_slice/rdv_slice_TT.lib build/rdv_slice/rdv_slice_FF.lib
+top-views: build/rdv_top/rdv_top.lef build/rdv_top/rdv_top_SS.lib build/rdv_top/rdv_top_TT.lib build/rdv_top/rdv_top_FF.lib
 
 build/rdv_top/floorplan.odb: build/rdv_slice/rdv_slice.lef build/rdv_slice/rdv_slice_SS.lib
 build/rdv_top/cts.odb: build/rdv_slice/rdv_slice_FF.lib
