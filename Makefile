@@ -125,35 +125,48 @@ power-sources: build/rdv_top/final.def
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The kit has one extraction corner, so the SPEF of every timing corner holds
-# the same parasitics.
+# the same parasitics.  RELEASE=1 also demands each level's sign-off report,
+# passed and on the files handed off.
 VIEW_OUT     := build/views
 VIEW_CORNERS := SS TT FF
-VIEW_FILES   := $(VIEW_OUT)/rdv_top.gds $(VIEW_OUT)/rdv_slice.gds $(VIEW_OUT)/rdv_slice.lef \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/rdv_slice_$(corner).lib) \
-                $(foreach level,$(LEVELS),$(VIEW_OUT)/$(level).v $(VIEW_OUT)/$(level).def \
-                    $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(level)_$(corner).spef) \
+VIEW_FILES   := $(VIEW_OUT)/rdv_top.gds $(VIEW_OUT)/rdv_slice.gds \
+                $(VIEW_OUT)/restricted_view.py $(VIEW_OUT)/approved_cells.txt $(VIEW_OUT)/README.rst \
+                $(foreach level,$(LEVELS),$(VIEW_OUT)/$(level).v $(VIEW_OUT)/$(level).def $(VIEW_OUT)/$(level).lef \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(level)_$(corner).lib $(VIEW_OUT)/$(level)_$(corner).spef) \
                     $(foreach mode,func shift,$(VIEW_OUT)/$(level).$(mode).sdc))
+RELEASE      ?= 0
 
 .PHONY: views
 views: $(VIEW_FILES)
-	cd $(VIEW_OUT) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
+	$(PYTHON) scripts/views_signoff.py --out $(VIEW_OUT)/signoff $(addprefix --level ,$(LEVELS)) \
+	    $(if $(filter 1,$(RELEASE)),--release)
+	cd $(VIEW_OUT) && sha256sum $(notdir $(VIEW_FILES)) $$(find signoff -type f | sort) > SHA256SUMS
 	@echo "views in $(VIEW_OUT), listed in $(VIEW_OUT)/SHA256SUMS"
 
+# view_copies LEVEL: the level's routed views and models under their hand-off names
+define view_copies
+$(VIEW_OUT)/$(1).lef: build/$(1)/$(1).lef
+	@mkdir -p $$(@D); cp $$< $$@
+$(VIEW_OUT)/$(1)_%.lib: build/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D); cp $$< $$@
+$(VIEW_OUT)/$(1)_%.spef: build/$(1)/final.spef
+	@mkdir -p $$(@D); cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_copies,$(level))))
+
 $(VIEW_OUT)/%.gds: build/%/final.gds
-	@mkdir -p $(@D); cp $< $@
-$(VIEW_OUT)/rdv_slice.lef: build/rdv_slice/rdv_slice.lef
-	@mkdir -p $(@D); cp $< $@
-$(VIEW_OUT)/rdv_slice_%.lib: build/rdv_slice/rdv_slice_%.lib
 	@mkdir -p $(@D); cp $< $@
 $(VIEW_OUT)/%.v: build/%/final.odb
 	@mkdir -p $(@D); cp build/$*/final.v $@
 $(VIEW_OUT)/%.def: build/%/final.odb
 	@mkdir -p $(@D); cp build/$*/final.def $@
-$(VIEW_OUT)/rdv_slice_%.spef: build/rdv_slice/final.odb
-	@mkdir -p $(@D); cp build/rdv_slice/final.spef $@
-$(VIEW_OUT)/rdv_top_%.spef: build/rdv_top/final.odb
-	@mkdir -p $(@D); cp build/rdv_top/final.spef $@
 $(VIEW_OUT)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D); cp $< $@
+$(VIEW_OUT)/restricted_view.py: scripts/restricted_view.py
+	@mkdir -p $(@D); cp $< $@
+$(VIEW_OUT)/approved_cells.txt: flow/approved_cells.txt
+	@mkdir -p $(@D); cp $< $@
+$(VIEW_OUT)/README.rst: flow/views_readme.rst
 	@mkdir -p $(@D); cp $< $@
 
 # ----------------------------------------------------------------------------
@@ -161,4 +174,4 @@ $(VIEW_OUT)/%.sdc: constraints/%.sdc
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views views signoff pictures check-floorplan bench mutants early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views signoff pictures check-floorplan bench mutants early equiv model"
