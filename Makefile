@@ -135,13 +135,24 @@ VIEW_FILES   := $(VIEW_OUT)/rdv_top.gds $(VIEW_OUT)/rdv_slice.gds \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(level)_$(corner).lib $(VIEW_OUT)/$(level)_$(corner).spef) \
                     $(foreach mode,func shift,$(VIEW_OUT)/$(level).$(mode).sdc))
 RELEASE      ?= 0
+VIEW_CHECK_ENV = PNR="$(PNR_PIN) $(PNR)" PYTHON_EXE=$(PYTHON_EXE) \
+                 TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                 LAYER_MAP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-.PHONY: views
+.PHONY: views check-views check-views-faults
 views: $(VIEW_FILES)
 	$(PYTHON) scripts/views_signoff.py --out $(VIEW_OUT)/signoff $(addprefix --level ,$(LEVELS)) \
 	    $(if $(filter 1,$(RELEASE)),--release)
 	cd $(VIEW_OUT) && sha256sum $(notdir $(VIEW_FILES)) $$(find signoff -type f | sort) > SHA256SUMS
 	@echo "views in $(VIEW_OUT), listed in $(VIEW_OUT)/SHA256SUMS"
+
+# The checks read the views as chip integration would, and the faults
+# target feeds them damaged copies that they must refuse.
+check-views: views
+	$(VIEW_CHECK_ENV) scripts/check_views $(VIEW_OUT)
+
+check-views-faults: views
+	$(VIEW_CHECK_ENV) tests/check_views_faults $(VIEW_OUT)
 
 # view_copies LEVEL: the level's routed views and models under their hand-off names
 define view_copies
@@ -174,4 +185,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views signoff pictures check-floorplan bench mutants early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff pictures check-floorplan bench mutants early equiv model"
