@@ -64,6 +64,8 @@ def main():
             print(f"  changed: {name}")
         if report.get("verdict") != "PASS":
             faults.append(f"{path}: verdict {report.get('verdict')}, not PASS")
+        if args.release and report.get("release") is not True:
+            faults.append(f"{path}: not a release run")
         if stale:
             faults.append(f"{path}: {len(stale)} judged files have changed since the run, such as {stale[0]}")
 
@@ -71,6 +73,9 @@ def main():
     if summary.is_file():
         shutil.copyfile(summary, out / "summary.txt")
         print(f"signoff project checks: {summary} copied")
+        lines = summary.read_text(encoding="utf-8").splitlines()
+        if not lines or lines[-1].strip() != "0 steps failed":
+            faults.append(f"{summary}: the project checks did not all pass")
     else:
         faults.append(f"{summary} is missing: run make signoff")
 
