@@ -12,96 +12,216 @@ Nepheline-RDV integration notes
 
 Nepheline-RDV (``rdv_top``) is the rendezvous tracking engine of a 4x400G
 HPC NIC, built on ASAP7 for 900 MHz. It is delivered as one hard block of
-562.464 x 234.360 um. The block holds eight copies of the hardened tracker
-slice (``rdv_slice``, 86.832 x 110.160 um) in two rows about a spine
-channel, and the top's own logic sits in a west and an east strip. Events
-enter on the west edge, and status words and retransmit requests leave on
-the east edge. The clocks, resets, scan ports and the AXI4-Lite register
-port are on the north edge, and the south edge has no pins.
+487.296 x 203.040 um (98,940 um2). The block holds eight copies of the
+hardened tracker slice (``rdv_slice``, 101.088 x 94.500 um) in two rows
+about a spine channel, and the top's own logic sits in a west and an east
+strip of 25.632 um. Events enter on the west edge, and status words and
+retransmit requests leave on the east edge. The clocks, resets, scan ports
+and the AXI4-Lite register port are on the north edge, and the south edge
+has no pins.
 
-These notes describe the outline signed off in run R13 (both levels,
-SIGNOFF PASS). From commit ``b883488`` the build lays the compact outline of
-run R16 instead: a block of 487.296 x 203.040 um holding slices of
-101.088 x 94.500 um, with 25.632 um strips, four bump rows and ``clk_axi``
-balanced to ``clk`` within 5 ps at the crossing registers (specification,
-sections 7 to 9). That outline has no whole sign-off yet, and the pin
-coordinates, insertion delays and IR figures below are those of R11 to R13
-until these notes are brought up to it. Section 9 lists what is known and
-left open.
+These notes describe release 1.0 of the block, laid out by run R16 and
+signed off at both levels by run {{SIGNOFF_RUN}}. Every figure names the run that
+measured it, and the runs are recorded in ``runs/``. Section 9 lists what is
+known and left open.
 
 2. Hand-off views
 =================
 
-2.1 Views and targets
----------------------
+Chip integration places the block from its LEF abstract, times it from its
+Liberty models and streams its GDS. The slice's own views are delivered as
+well, because the block's GDS, netlist and flat timing contain it. ``make
+views`` builds every view from the committed files and gathers them in
+``build/views``, with their SHA-256 sums in ``SHA256SUMS`` and a
+``README.rst`` that lists each file. ``make check-views`` then reads them
+as chip integration would.
 
-``make views`` builds every hand-off view from the committed files and
-gathers them in ``build/views``, with their SHA-256 sums in
-``build/views/SHA256SUMS``. The files are listed below.
+2.1 Files
+---------
 
-================================  ==========  =====================================================
-File                              Level       View
-================================  ==========  =====================================================
-``rdv_top.gds``                   rdv_top     GDS with the routed slice at every ``u_slice``
-``rdv_slice.gds``                 rdv_slice   GDS of the routed slice
-``rdv_slice.lef``                 rdv_slice   LEF abstract, blocking M1 to M6
-``rdv_slice_SS.lib``, ``_TT``,    rdv_slice   Liberty timing model, one per corner
-``_FF``
-``rdv_top.v``, ``rdv_slice.v``    both        routed netlists, without supply pins
-``rdv_top.def``,                  both        routed layouts
-``rdv_slice.def``
-``LEVEL_SS.spef``, ``_TT``,       both        parasitics of the routed layout, one per corner
-``_FF``
-``LEVEL.func.sdc``,               both        constraints of the functional and scan shift modes
+Each view, the stage of the flow that writes it and its corner are given
+below. ``LEVEL`` stands for ``rdv_top`` and ``rdv_slice``.
+
+==============================  ============================================  ===========  ==========================================
+File                            Source                                        Corner       Checked by
+==============================  ============================================  ===========  ==========================================
+``rdv_top.gds``                 routed top, with the routed slice's GDS at    --           sign-off DRC and LVS, LEF on GDS
+                                every ``u_slice``
+``rdv_slice.gds``               routed slice                                  --           sign-off DRC and LVS, LEF on GDS
+``LEVEL.lef``                   abstract of the routed level                  --           LEF against Liberty, LEF on GDS
+``LEVEL_SS.lib``, ``_TT``,      timing model of the routed level with its     SS, TT, FF   wrapper timing run at SS and FF
+``_FF``                         extracted wires, one session a corner
+``LEVEL.def``                   routed layout                                 --           sign-off
+``LEVEL.v``                     routed netlist, without supply pins           --           flat timing, scan shift simulation
+``LEVEL_SS.spef``, ``_TT``,     the level's single extraction                 one RC       flat timing
+``_FF``                                                                       corner
+``LEVEL.func.sdc``,             functional and scan shift constraints         --           sign-off timing
 ``LEVEL.shift.sdc``
-================================  ==========  =====================================================
+``restricted_view.py``,         set-up of the approved-cell view of the kit   --           netlist cell checks
+``approved_cells.txt``
+``signoff/``                    each level's sign-off report and the          --           compared with the build when copied
+                                project checks' summary
+==============================  ============================================  ===========  ==========================================
 
-The same files stand under ``build/rdv_slice`` and ``build/rdv_top`` as
-the layout flow writes them. ``make views`` routes the slice, writes its
-views, and then places, routes and streams the top. Both levels rebuild in
-about three minutes, and a clean clone gives the same DEF and GDS bytes.
+The abstracts and models are written from the final stage database of each
+level by ``flow/abstract.tcl``, one make rule for both levels (``make
+slice-views top-views``). The SS session also writes the LEF.
 
-2.2 Notes on the views
+2.2 Abstracts
+-------------
+
+The LEF of each level blocks every layer on which the level routes signals
+over its whole outline, so the integrating level crosses it only above
+that. The layers of each abstract, as ``make check-views`` reads them, are
+given below.
+
+=============  ====================  ==================  ==================================  =============
+Level          Blocked whole         Blocked in part     Signal pins                         Supply pins
+=============  ====================  ==================  ==================================  =============
+``rdv_top``    M1 to M7              M8, its 38 straps   M4 west and east (125), M5 north    M9 straps
+                                                         (150)
+``rdv_slice``  M1 to M6              none                M5 spine edge (163)                 M6 straps
+=============  ====================  ==================  ==================================  =============
+
+Above the top's signal layers only the supply grid is drawn. There the
+abstract blocks the grid's own shapes instead of the whole outline, less
+the supply pins, so the chip may route and strap between the M8 straps and
+joins the block's grid on M9.
+
+2.3 Timing models
+-----------------
+
+Each model is written from the routed level with its extracted parasitics,
+in a session that loads one corner only. A session with several corners
+gives the fast model the slow corner's clock-to-output, which hides hold
+misses at the next level. The top's model of a corner is timed on the
+slice's model of the same corner.
+
+The models are written from the functional constraints without their port
+drivers (``set_driving_cell``), because a driver would be counted into
+every arc of the model. The integrating level must give its own drivers.
+Each clock pin carries the level's clock tree as its clock tree path, so
+a chip-level tree can balance the block from its insertion delay.
+
+The top's ports fall into the groups below in its SS and FF models, as
+``make check-views`` classified them on the build of commit ``c21cee5``.
+
+===========================  =====  ====================================================================
+Group                        Ports  Ports and arcs
+===========================  =====  ====================================================================
+clocks                       2      ``clk``, ``clk_axi``: period, pulse width and clock tree path
+setup and hold               112    every other data input
+setup, no hold check         2      ``rst_n``, ``rst_axi_n``, bounded by ``set_max_delay`` alone
+held by case analysis        2      ``scan_mode``, ``scan_en``, no arc in functional mode
+unused inputs                22     ``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_wdata[31:16]``,
+                                    ``axi_wstrb[3:2]``, no arc
+clock to output              133    every other output
+constant outputs             2      ``axi_bresp[0]``, ``axi_rresp[0]``, tied low, no arc
+===========================  =====  ====================================================================
+
+The slice's models hold 79 inputs with setup and hold, 80 outputs with
+clock-to-output arcs, ``scan_en`` under case analysis and the unused
+``evt_data[33:32]``. The arc counts and the output arrivals of the wrapper
+run, with ideal clocks and no output load, are given below.
+
+=============  ======  =====  =====  ============  ==================================  ==================================
+Level          Corner  Setup  Hold   Clock to      Latest output                       Earliest output
+                                     output
+=============  ======  =====  =====  ============  ==================================  ==================================
+``rdv_top``    SS      115    112    266           716.8 ps, ``scan_out[18]``          126.6 ps, ``sts_data[22]``
+``rdv_top``    FF      115    112    266           372.2 ps, ``scan_out[18]``          59.6 ps, ``axi_rdata[23]``
+``rdv_slice``  SS      79     79     160           197.3 ps, ``init_done``             123.6 ps, ``rtx_data[28]``
+``rdv_slice``  FF      79     79     160           94.2 ps, ``init_done``              59.5 ps, ``rtx_data[28]``
+=============  ======  =====  =====  ============  ==================================  ==================================
+
+Each output has two clock-to-output groups in its model, one for early and
+one for late times, so it counts twice among the clock-to-output arcs.
+
+2.4 Integration checks
 ----------------------
 
-The top's GDS takes the routed slice's own layout at every ``u_slice``
-instance. The kit ships no layout for the fakeram macros, so the 32 SRAM
-instances (four in each slice) remain LEF abstracts in both GDS files. The
-memory layout must be added at chip level.
+``make check-views`` runs the checks below on ``build/views`` in about 15
+seconds, and writes its logs and port tables to ``build/check_views``.
+Each check fails on a missing or unreadable file.
 
-The slice's Liberty views are written from the routed slice with its
-extracted parasitics, one corner per session, because a session with
-several corners gives the fast model the slow clock-to-output. The clock pin
-of each view carries the slice's internal tree, 118 to 171 ps at SS and 72
-to 99 ps at FF. The views leave out the port drivers, and the instantiating
-level supplies its own. The LEF abstract is written in the SS session and
-blocks every layer that the slice routes on (M1 to M6), so the top crosses
-a slice only on M7.
+==========================  ===============================================================================
+Check                       What it does
+==========================  ===============================================================================
+LEF against Liberty         reads the kit's technology LEF, the level's LEF and one Liberty corner into a
+                            fresh timing session, and compares the ports by name and direction, and the
+                            supply pins with ``VDD`` and ``VSS``
+Clocks                      the Liberty's clock pins must be exactly the ports that the functional
+                            constraints clock
+Wrapper timing              a wrapper module wires every port to the block, is linked, and each port is
+                            timed against an ideal clock for the longest and shortest path
+Port arcs                   every data input needs setup and hold arcs and both paths timed, every output
+                            clock-to-output arcs, unless the routed netlist leaves the input unused or ties
+                            the output, or the constraints hold the input by case analysis or exempt it
+                            from hold
+LEF on GDS                  every LEF pin shape must lie on a pin shape of the same layer in the GDS top
+                            cell, under a label of its name, every GDS pin shape must belong to a LEF pin,
+                            and the LEF outline must equal the GDS outline, by the kit's layer map
+==========================  ===============================================================================
 
-The SRAM views are typical only. Every path through an SRAM carries a 10%
-derate at every corner, so its timing is an estimate (the specification,
-section 1.3).
+The timing checks run on both levels at SS and FF. The TT models are
+written by the same rule, but are not checked. On the build of commit
+``c21cee5`` every check passed. The LEF-on-GDS check compared 365 pin
+shapes of the top (125 on M4, 150 on M5, 90 on M9) and 207 of the slice
+(163 on M5, 44 on M6).
 
-The top's synthesized netlist holds ``rdv_slice`` as a black box. The
-routed netlists hold the stitched scan chains, the clock trees and the
-repair buffers, and have no supply pins.
+2.5 Faulty views
+----------------
+
+``make check-views-faults`` copies the views, damages one file in each
+copy and runs ``make check-views`` on it, in about a minute. Each copy
+must be refused with the fault below, and all eight were.
+
+===================  =====================================================  ==================================
+Copy                 Damage                                                 Refused by
+===================  =====================================================  ==================================
+``lef_pin_dropped``  ``evt_ready`` removed from the top's LEF               LEF against Liberty
+``lib_direction``    ``evt_valid`` made an output in the SS Liberty         LEF against Liberty
+``lib_clock``        ``clk_axi`` no longer a clock in the FF Liberty        clocks
+``lib_arcs``         ``evt_ready`` loses its arcs in the FF Liberty         port arcs
+``lib_missing``      the top's FF Liberty removed                           timing session, file missing
+``pin_moved``        ``evt_ready`` moved by one track in the top's LEF      LEF on GDS
+``label``            ``evt_ready`` renamed in the top's LEF                 LEF on GDS (and LEF against
+                                                                            Liberty)
+``outline``          the slice's LEF made one track wider                   LEF on GDS
+===================  =====================================================  ==================================
+
+2.6 Sign-off reports
+--------------------
+
+``make views`` copies each level's ``report.json`` and the project checks'
+``summary.txt`` from ``build/signoff`` into ``build/views/signoff`` and
+compares the files that each report judged with the build. ``make views
+RELEASE=1`` fails unless both reports are present, have passed, and judged
+exactly the files handed off. ``make release`` builds the views this way
+after the sign-off of both levels in release mode, so the release's views
+carry the reports that passed them (section 9 and ``runs/``).
+
+2.7 Caveats
+-----------
 
 The kit's extraction rules hold a single corner, so the three SPEF files
-of a level hold the same parasitics. They are named by corner so that a
-chip-level timing setup can read one per corner.
+of a level hold the same parasitics, and the SS and FF models are timed on
+the same wires. They are named by corner so that a chip-level timing
+set-up can read one per corner.
+
+The kit ships no layout for the fakeram macros, so the 32 SRAM instances
+stand in both GDS files as their LEF abstracts. The memory layout must be
+added at chip level, and the DRC and LVS of the block cover the SRAMs only
+as their pins and obstructions.
+
+The SRAM views are typical only. Every path through an SRAM carries a 10%
+derate at every corner, so the timing of those paths in every model is an
+estimate until SRAM views with corners are available.
 
 The SDC files source the SDC procedures installed with the sign-off
-command (``sdc.tcl``), so they can be read only where it is installed. Once
-the clock tree is built, its procedure ``at_mean_arrival`` references every
-port delay to the register clock pin nearest the mean arrival of that clock
-(section 4.2).
-
-2.3 Views not built
--------------------
-
-No LEF abstract or Liberty view of ``rdv_top`` is written, since the block
-is delivered as its GDS and routed netlist. No netlist with supply pins is
-written.
+command, so they can be read only where it is installed. The top's
+constraints reference its port budgets to the registers at the mean clock
+arrival once the clock tree is built.
 
 3. Floorplan and pins
 =====================
@@ -116,20 +236,20 @@ its pins on the spine edge.
 ============  =====  ===================  ===========
 Instance      Row    Origin x, y (um)     Orientation
 ============  =====  ===================  ===========
-``u_slice0``  north  92.592, 123.120      R0
-``u_slice1``  north  189.408, 123.120     R0
-``u_slice2``  north  286.224, 123.120     R0
-``u_slice3``  north  383.040, 123.120     R0
-``u_slice4``  south  92.592, 1.080        MX
-``u_slice5``  south  189.408, 1.080       MX
-``u_slice6``  south  286.224, 1.080       MX
-``u_slice7``  south  383.040, 1.080       MX
+``u_slice0``  north  26.496, 107.460      R0
+``u_slice1``  north  137.568, 107.460     R0
+``u_slice2``  north  248.640, 107.460     R0
+``u_slice3``  north  359.712, 107.460     R0
+``u_slice4``  south  26.496, 1.080        MX
+``u_slice5``  south  137.568, 1.080       MX
+``u_slice6``  south  248.640, 1.080       MX
+``u_slice7``  south  359.712, 1.080       MX
 ============  =====  ===================  ===========
 
 ``u_slice(k+4)`` stands under ``u_slice(k)``. The spine channel is 11.88 um
-high (y = 111.240 to 123.120 um), the column channels are 9.984 um wide, and
-the west and east strips are 91.728 um wide each. Signal routing of the top
-uses M2 to M7.
+high (y = 95.580 to 107.460 um), the column channels are 9.984 um wide, and
+the west and east strips are 25.632 um wide each. Signal routing of the top
+uses M2 to M7, and the top crosses a slice only on M7.
 
 3.2 Pins of the top
 -------------------
@@ -137,19 +257,20 @@ uses M2 to M7.
 The top has 275 signal pins, placed by group on the west, east and north
 edges as below. Each group is spread evenly over the free tracks of its
 span. Buses run from bit 0 upward, so bit 0 lies at the south end of a west
-or east group and at the west end of a north group.
+or east group and at the west end of a north group. The spans were read
+from the routed DEF of run R16 with ``scripts/pin_groups.py``.
 
 =====================  =====  ====================  ==================================================  ====
 Edge                   Layer  Span (um)             Order                                               Pins
 =====================  =====  ====================  ==================================================  ====
-west                   M4     y 77.196 to 157.164   south to north: ``evt_valid``, ``evt_data``,        50
+west                   M4     y 61.548 to 141.516   south to north: ``evt_valid``, ``evt_data``,        50
                                                     ``evt_ready``
-east                   M4     y 77.196 to 157.164   south to north: ``sts_valid``, ``sts_data``,        75
+east                   M4     y 61.548 to 141.516   south to north: ``sts_valid``, ``sts_data``,        75
                                                     ``rtx_valid``, ``rtx_data``, ``rtx_ready``
-north, west strip      M5     x 1.884 to 91.548     west to east: ``rst_n``, ``scan_mode``,             41
+north, west strip      M5     x 1.884 to 25.452     west to east: ``rst_n``, ``scan_mode``,             41
                                                     ``scan_en``, ``scan_in``, ``scan_out``
-north, centre          M5     x 281.244             ``clk``                                             1
-north, east strip      M5     x 470.892 to 560.556  west to east: ``clk_axi``, ``rst_axi_n``,           108
+north, centre          M5     x 243.660             ``clk``                                             1
+north, east strip      M5     x 461.820 to 485.388  west to east: ``clk_axi``, ``rst_axi_n``,           108
                                                     ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``,
                                                     ``axi_wvalid``, ``axi_wready``, ``axi_wdata``,
                                                     ``axi_wstrb``, ``axi_bvalid``, ``axi_bready``,
@@ -158,25 +279,26 @@ north, east strip      M5     x 470.892 to 560.556  west to east: ``clk_axi``, `
                                                     ``axi_rdata``, ``axi_rresp``
 =====================  =====  ====================  ==================================================  ====
 
-The west and east groups are centred on the spine at y = 117.18 um. Pins on
+The west and east groups are centred on the spine at y = 101.52 um. Pins on
 M4 are 0.240 x 0.024 um and pins on M5 are 0.024 x 0.240 um.
 
 3.3 Pins of the slice
 ---------------------
 
 The slice has 163 signal pins on M5 along its spine edge, which is the
-south edge in its own frame. From west to east they lie in the order below,
-with ``clk`` at the centre of the edge and bus bits from 0 upward.
+south edge in its own frame. They take the middle 62% of the edge, between
+the record banks, in the order below, with ``clk`` at the centre of the
+edge and bus bits from 0 upward.
 
 =============  ====================================================  ====  ==================
 Group          Order, west to east                                   Pins  x (um)
 =============  ====================================================  ====  ==================
-west of clk    ``evt_valid``, ``evt_data``, ``rst_n``,               81    4.380 to 42.924
+west of clk    ``evt_valid``, ``evt_data``, ``rst_n``,               81    19.212 to 50.028
                ``cfg_scan_enable``, ``cfg_timeout``,
                ``cfg_path_mask``, ``cfg_retry_limit``, ``scan_en``,
                ``scan_in[0]``, ``scan_out[0]``
-centre         ``clk``                                               1     43.452
-east of clk    ``scan_in[1]``, ``scan_out[1]``, ``init_done``,       81    43.980 to 82.476
+centre         ``clk``                                               1     50.556
+east of clk    ``scan_in[1]``, ``scan_out[1]``, ``init_done``,       81    50.940 to 81.852
                ``sweep_done``, ``bubble``, ``rtx_grant``,
                ``rtx_req``, ``rtx_valid``, ``rtx_data``,
                ``sts_valid``, ``sts_data``
@@ -209,26 +331,25 @@ at SS and FF, each with a 5% derate on cells and nets.
 -------------------
 
 The mean insertion delay from each clock pin to the top's port registers
-is given below, as the sign-off's clocks check measured it in run R12.
+is given below, as the sign-off's clocks check measured it in run R19.
 
 ======  ==============  ==================  ==========================
 Corner  ``clk`` (ps)    ``clk_axi`` (ps)    ``clk_axi`` after ``clk``
 ======  ==============  ==================  ==========================
-SS      311.2           329.7               18.5 ps
-TT      234.9           243.3               8.4 ps
-FF      191.6           192.7               1.1 ps
+SS      333.3           334.2               0.9 ps
+TT      246.8           246.8               0.0 ps
+FF      198.0           195.1               -2.9 ps
 ======  ==============  ==================  ==========================
 
-In the same run the clock skew was 14.2 ps, the skew of the port registers
-5.5 ps and the clock slew 25.4 ps. The tree balances the top's registers
-to the slices' registers, using the slice's internal tree from its
-Liberty. ``clk_axi`` is delayed at its root by a chain of nine buffers to
-meet ``clk`` at the east strip, where the two domains exchange data. The
-chain was sized on placement estimates, which read the ``clk`` tree slower
-than extraction does, so on the routed layout ``clk_axi`` reaches its
-registers 25 ps after ``clk`` reaches the east strip at SS (329.3 against
-304.3 ps) and 7 ps after at FF (192.3 against 185.1 ps). Every path between
-the domains meets setup and hold with these arrivals.
+In the same run the clock skew was 19.6 ps, the skew of the port registers
+9.0 ps on ``clk`` and 2.4 ps on ``clk_axi``, and the clock slew 20.4 ps.
+The tree balances the top's registers to the slices' registers, using the
+slice's internal tree from its Liberty (a mean of 141.0 ps at SS and
+81.4 ps at FF, run R19). ``clk_axi`` is delayed at its root by a chain of
+buffers to meet ``clk`` at the east strip, where the two domains exchange
+data. At the registers that cross between the domains (241 on ``clk``
+and 64 on ``clk_axi``), ``clk_axi`` arrives 0.5 ps after ``clk`` at SS and 4.4 ps before it at FF (``make
+check-clock-balance``, run R19, limit 10 ps).
 
 The port budgets of section 6 are referenced to a register at the mean
 arrival, not to the clock pin. The chip's clock tree must allow for the
@@ -272,9 +393,10 @@ both synchronizers are bypassed and hold their domains out of reset.
 -------
 
 Every input of ``rdv_top`` is driven in the constraints by a
-``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF. The maximum
-input and output delays of the functional mode, the time used outside the
-block, are given below. Every minimum delay is 0.
+``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF. The timing
+models of section 2.3 leave the drivers out. The maximum input and output
+delays of the functional mode, the time used outside the block, are given
+below. Every minimum delay is 0.
 
 ==============================================  ===========  ===========  ============
 Ports                                           Clock        Input        Output
@@ -360,25 +482,27 @@ logic of one slice     --        about 7 mW            about 56 mW
 The record banks of neighbouring slices face each other across a column
 channel. The four banks of such a pair draw 8.4 mW in about 80 x 84 um,
 about 1.25 W/mm2 before the logic. Power enters at bumps with 16 um pads.
-Each rail has 55 bumps on a lattice of 48.4 um by 50 um, VDD over the
-column channels and the slice centres and VSS halfway between, in five
-rows 50 um apart about the die's centre line. Each bump feeds its rail's
-M9 straps at every crossing with the rail's M8 straps under its pad, 128
-points for VDD and 112 for VSS, as listed in the top's sign-off
-configuration.
+Each rail has its bumps on a lattice of 48 um by 50 um, in four rows 25 um
+and 75 um either side of the die's centre line. VSS columns stand on the
+die's centre and every 48 um from it, and VDD columns halfway between. The
+die holds 40 VDD and 36 VSS bumps. Each bump feeds its rail's M9 straps at
+every crossing with the rail's M8 straps under its pad, 70 points for VDD
+and 65 for VSS, as listed in the top's sign-off configuration. The chip's
+bump plan must give the block at least these bumps at these places, or
+the drop below must be measured again.
 
-The static drop measured in run R12 is given below, at the workload's
-power (159.9 mW at TT for the block).
+The static drop measured in run R19 is given below, at the workload's
+power (159.5 mW at TT for the block, 19.70 mW for a slice).
 
-=========  ===============  ================  ======  ==============================
-Level      VDD              VSS               Share   Worst place
-=========  ===============  ================  ======  ==============================
-rdv_slice  0.109%           --                1%      inside the slice, run R8
-rdv_top    1.08% (7.6 mV)   1.45% (10.1 mV)   2%      over ``u_slice0`` and
-                                                      ``u_slice1``
-=========  ===============  ================  ======  ==============================
+=========  ================  =================  ======  ==================================
+Level      VDD               VSS                Share   Worst place
+=========  ================  =================  ======  ==================================
+rdv_slice  0.109% (0.77 mV)  0.110% (0.77 mV)   1%      at metadata bank 1
+rdv_top    1.58% (11.0 mV)   1.59% (11.1 mV)    2%      VDD over ``u_slice2``, VSS over
+                                                        ``u_slice7``
+=========  ================  =================  ======  ==================================
 
-The sum, 1.56%, lies within the 3% limit. The fakeram macros have no
+The sum, 1.70%, lies within the 3% limit. The fakeram macros have no
 layout, so their own grid and drop are not part of these figures.
 
 8. Test
@@ -416,14 +540,12 @@ speed has been established.
 9. Open items
 =============
 
-Nothing fails in the sign-off of either level. The items below are known
-and left as they are.
+Nothing fails in the sign-off of either level (run R19). The items below
+are known and left as they are.
 
 ==============================  ==================================================================
 Item                            State
 ==============================  ==================================================================
-``clk_axi`` arrival             25 ps after ``clk`` at the east strip at SS, 7 ps at FF
-                                (section 4.2). Every path between the domains meets timing.
 SRAM layout                     The kit ships no fakeram layout, so both GDS files hold the 32
                                 SRAMs as LEF abstracts. The memory layout must be added at chip
                                 level, and the DRC and LVS of the block cover the SRAMs only as
@@ -433,6 +555,10 @@ SRAM timing                     Rests on typical-only views with a 10% derate, s
 Extraction corners              One set of RC rules serves SS, TT and FF.
 Capture mode                    Not timed, so no capture speed has been established (section 8).
 Flat port budgets               Timed flat, the port budgets are referenced to the mean arrival
-                                over all registers, slices included, and setup reads +33.7 ps
-                                against +100.3 ps on the slice views.
+                                over all registers, slices included, and setup reads +86.1 ps
+                                against +105.0 ps on the slice views (run R19).
+TT timing models                Written by the same rule as SS and FF, but not read by ``make
+                                check-views``.
+Bump plan                       The IR figures of section 7.2 hold for the bump places given
+                                there. Another bump plan needs the drop measured again.
 ==============================  ==================================================================
