@@ -2256,6 +2256,77 @@ module rdv_tb;
       offer(close_word(ids[i], junk()));
   endtask
 
+  // Extents whose bounds differ in one bit, from bit 8 to bit 15, in transfers of 65,535 blocks.
+  // The first round places them in ascending order with events apart. The second places them in
+  // descending order, each from two halves, with events back to back, so that they merge as
+  // followers.
+  task automatic high_extents(int address);
+    int id;
+    int width;
+    int n;
+    int starts[3];
+    int s;
+    int e;
+    for (int b = 8; b < 16; b++)
+      for (int round = 0; round < 2; round++) begin
+        id = make_id(b - 8, round, address);
+        width = 1 << b;
+        n = 0;
+        for (int k = 0; k < 3; k++)
+          if (100 + 2 * k * width + width <= 65535) begin
+            starts[k] = 100 + 2 * k * width;
+            n++;
+          end
+        send(open_word(id, 65535, 8'hFF, junk()));
+
+        // extents in place
+        if (round == 0) begin
+          for (int k = 0; k < n; k++)
+            send(chunk_word(id, starts[k], width, junk()));
+        end else begin
+          for (int k = n - 1; k >= 0; k--) begin
+            offer(chunk_word(id, starts[k] + width / 2, width / 2, junk()));
+            offer(chunk_word(id, starts[k], width / 2, junk()));
+          end
+        end
+
+        // duplicates inside each extent and at its bounds
+        for (int k = 0; k < n; k++) begin
+          s = starts[k];
+          e = s + width;
+          if (round == 0) begin
+            send(chunk_word(id, s, width, junk()));
+            send(chunk_word(id, s + width / 2, 1, junk()));
+            send(chunk_word(id, e - 1, 1, junk()));
+          end else begin
+            offer(chunk_word(id, s, width, junk()));
+            offer(chunk_word(id, e - 1, 1, junk()));
+          end
+        end
+
+        // chunks that join an extent, fall just short of it or land one high bit away
+        for (int k = n - 1; k >= 0; k--) begin
+          s = starts[k];
+          e = s + width;
+          offer(chunk_word(id, e ^ (1 << rng.range(8, 15)), 1, junk()));
+          offer(chunk_word(id, e, 1, junk()));
+          offer(chunk_word(id, s - 3, 3, junk()));
+          if (round == 0)
+            idle(1);
+          offer(chunk_word(id, s - 6, 2, junk()));
+          offer(chunk_word(id, s ^ (1 << rng.range(8, 15)), 2, junk()));
+        end
+
+        // the prefix takes the extents one by one
+        for (int k = 0; k < n; k++) begin
+          send(chunk_word(id, 0, starts[k], junk()));
+          send(chunk_word(id, 0, starts[k] + width + 1, junk()));
+        end
+        send(chunk_word(id, 0, 65535, junk()));
+        send(close_word(id, junk()));
+      end
+  endtask
+
   task automatic test_records();
     stop_cycle = 40000;
     init_run();
@@ -2270,6 +2341,8 @@ module rdv_tb;
     for (int c = 0; c <= 9; c++)
       if (n_code[c] == 0)
         fail($sformatf("no %s status in the code sequences", code_name(c)));
+    high_extents(40);
+    wait_quiet();
     scramble = 1;
     random_merges(2500, 24, 0);
     wait_quiet();
