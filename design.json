@@ -68,7 +68,8 @@
       "+test=forward",
       "+test=race",
       "+test=mixed",
-      "+test=window"
+      "+test=window",
+      "+test=stall"
     ],
     "timescale": "1ns/1ps"
   },

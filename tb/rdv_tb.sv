@@ -3503,6 +3503,113 @@ module rdv_tb;
   endtask
 
   // ==========================================================================
+  // Test: every open transfer stalled in one sweep, at full event load
+  // ==========================================================================
+
+  // Bank 0 of every slice holds 256 transfers, opened with the scanners stopped and never given a
+  // chunk, so that all of them are stalled when the scanners resume and again at every later
+  // sweep until their retry limit. Opens and closes in bank 1 write metadata at every other
+  // cycle in two slices at a time, the pair moving on after each window, while the pending lists
+  // release at the grant rate. A last phase stalls slice 0 alone, which is then granted at every
+  // third edge.
+  localparam int STALL_WINDOW = 2100;
+
+  task automatic stall_load(int slices);
+    clear_word_counts();
+    reg_write(REG_CTRL, 32'h0);
+    for (int a = 0; a < 256; a++)
+      for (int s = 0; s < slices; s++)
+        offer(open_word(make_id(s, 0, a), 4000, 8'hFF, junk()));
+    wait_quiet();
+    wait_cycles(800);
+  endtask
+
+  task automatic stall_close(int slices);
+    for (int a = 0; a < 256; a++)
+      for (int s = 0; s < slices; s++)
+        offer(close_word(make_id(s, 0, a), junk()));
+    wait_quiet();
+    drain_words(4000);
+  endtask
+
+  task automatic stall_churn(int pairs, int window);
+    int s;
+    int n[8];
+    int a;
+    for (int k = 0; k < 8; k++)
+      n[k] = 0;
+    for (int pair = 0; pair < pairs; pair++)
+      for (int t = 0; t < window; t++) begin
+        s = 2 * pair + t % 2;
+        a = 64 + n[s] % 16 + 16 * (n[s] / 32 % 8);
+        if ((n[s] / 16) % 2 == 0)
+          offer(open_word(make_id(s, 1, a), 64, 8'hFF, junk()));
+        else
+          offer(close_word(make_id(s, 1, a), junk()));
+        n[s]++;
+      end
+    wait_offers();
+  endtask
+
+  task automatic test_stall();
+    int last;
+    int high_max;
+    int toggle_max;
+    int one_max;
+    int silent;
+    stop_cycle = 60000;
+    init_run();
+    set_config(2, 8'hFF, 7);
+
+    // every slice, rtx_ready high
+    stall_load(8);
+    reg_write(REG_CTRL, 32'h3);
+    stall_churn(4, STALL_WINDOW);
+    read_sweep(last, high_max);
+    silent = 0;
+    for (int a = 0; a < 256; a++)
+      for (int s = 0; s < 8; s++)
+        if (words_of[make_id(s, 0, a)] == 0)
+          silent++;
+    for (int s = 0; s < 8; s++)
+      if (slice_words[s] < 256)
+        fail($sformatf("slice %0d sent %0d words with all its transfers stalled", s, slice_words[s]));
+
+    // every slice, rtx_ready toggling
+    reg_write(REG_CTRL, 32'h3);
+    rtx_mode = RTX_RANDOM;
+    rtx_permille = 500;
+    stall_churn(4, STALL_WINDOW);
+    read_sweep(last, toggle_max);
+    rtx_mode = RTX_ON;
+    stall_close(8);
+    $display("note: mass stall, transfers without a word while rtx_ready was high %0d of 2048, %0d resends, %0d aborts",
+             silent, n_resend, n_abort);
+
+    // slice 0 alone
+    stall_load(1);
+    reg_write(REG_CTRL, 32'h3);
+    stall_churn(1, 2 * STALL_WINDOW);
+    read_sweep(last, one_max);
+    if (slice_words[0] < 2 * STALL_WINDOW / 8)
+      fail($sformatf("slice 0 sent %0d words in %0d cycles, stalled alone", slice_words[0], 2 * STALL_WINDOW));
+    $display("note: slice 0 stalled alone sent %0d words in %0d cycles", slice_words[0], 2 * STALL_WINDOW);
+    stall_close(1);
+
+    $display("note: mass stall sweep max %0d cycles with rtx_ready high, %0d toggling, %0d with slice 0 alone",
+             high_max, toggle_max, one_max);
+    $display("FIGURE stall_sweep_ns %0d", $rtoi(high_max * 1.111 + 0.5));
+    $display("FIGURE stall_toggle_sweep_ns %0d", $rtoi(toggle_max * 1.111 + 0.5));
+    $display("FIGURE stall_one_sweep_ns %0d", $rtoi(one_max * 1.111 + 0.5));
+    if (high_max == 0 || high_max * 1.111 > 2000.0)
+      fail($sformatf("SWEEP_MAX %0d cycles with every transfer stalled, rtx_ready high", high_max));
+    if (toggle_max == 0 || toggle_max * 1.111 > 2000.0)
+      fail($sformatf("SWEEP_MAX %0d cycles with every transfer stalled, rtx_ready toggling", toggle_max));
+    if (one_max == 0 || one_max * 1.111 > 2000.0)
+      fail($sformatf("SWEEP_MAX %0d cycles with slice 0 stalled alone", one_max));
+  endtask
+
+  // ==========================================================================
   // Test: no unknown control output after minimum-length resets
   // ==========================================================================
 
@@ -3610,6 +3717,7 @@ module rdv_tb;
       "race":         test_race();
       "mixed":        test_mixed();
       "window":       test_window();
+      "stall":        test_stall();
       "xcheck":       test_xcheck();
       default:        fail($sformatf("unknown test %s", test));
     endcase
