@@ -249,6 +249,12 @@ prefix. The outcome and the error order are those of the interface
 specification, sections 3.2 and 4.1. A transfer that is not open reports
 prefix 0 for every operation.
 
+Every stored extent slot is either zero or has its start below its end. An
+open, a close, an abort and the clear after reset write zero extents. A
+chunk is placed only when it is not empty and ends within the length, and a
+slot that the prefix frees is filled with zero. The used test of a slot
+(start not equal to end) is therefore false only for a zero slot.
+
 The merge loop is the slice's critical path. Its depth, estimated in x1 gates
 before synthesis, is given below.
 
@@ -501,19 +507,42 @@ Each release adds its held write, which stops the sweep reads for at most
 two edges at this load. A release can also repeat the visit under way when
 it takes the bank of that visit's refresh. A slice is granted at most at
 every third edge, and a transfer is released at most once a sweep. No bound
-with releases has been derived (section 14). The figures measured so far,
-against the specification's limit of 2 us (1,800 cycles), are given below.
+with releases has been derived (section 14), so the limit rests on the
+measured cases below.
 
-===========================================  =========  =======  ======  ==============================
-Case                                         Cycles     Time     Margin  Source
-===========================================  =========  =======  ======  ==============================
-no event writes, no releases                 768        0.85 us  57%     derived
-random traffic                               about 800  0.89 us  56%     slice-level scratch run
-a metadata write at every other cycle        1,052      1.17 us  42%     slice-level scratch run
-workload on the top (``SWEEP_MAX``)          779        0.87 us  57%     bench ``+test=workload``
-hot transfer on the top (``SWEEP_MAX``)      768        0.85 us  57%     bench ``+test=hot``
-saturated bank and failed path               796        0.88 us  56%     bench ``+test=backpressure``
-===========================================  =========  =======  ======  ==============================
+The limit of 2 us (1,800 cycles) applies at the two specified loads: the
+spread load, at which each slice takes an event at most every other cycle,
+and one hot transfer that takes every cycle. It holds for any number of
+stalled transfers at those loads, up to a mass stall in which every open
+transfer of every slice is stalled in the same sweep, with ``rtx_ready``
+high or toggling. Loads outside the two are not covered.
+
+In the mass stall, bank 0 of every slice holds 256 open transfers that
+receive no chunk, so all 2,048 are stalled at the first sweep and again at
+each later one until their retry limit. Opens and closes in bank 1 write
+metadata at every other cycle in two slices at a time, at one event per
+cycle, and the pair changes every 2,100 cycles. The pending lists stay full
+and every slice releases at its grant rate. A last phase stalls slice 0
+alone, which then releases a word every fourth cycle.
+
+The figures measured so far, against the limit, are given below.
+
+=============================================  =========  =======  ======  ==============================
+Case                                           Cycles     Time     Margin  Source
+=============================================  =========  =======  ======  ==============================
+no event writes, no releases                   768        0.85 us  57%     derived
+random traffic                                 about 800  0.89 us  56%     slice-level scratch run
+a metadata write at every other cycle          1,052      1.17 us  42%     slice-level scratch run
+workload on the top (``SWEEP_MAX``)            779        0.87 us  57%     bench ``+test=workload``
+hot transfer on the top (``SWEEP_MAX``)        768        0.85 us  57%     bench ``+test=hot``
+saturated bank and failed path                 796        0.88 us  56%     bench ``+test=backpressure``
+mass stall, ``rtx_ready`` high                 1,024      1.14 us  43%     bench ``+test=stall``
+mass stall, ``rtx_ready`` toggling             1,064      1.18 us  41%     bench ``+test=stall``
+mass stall in slice 0 alone                    1,038      1.15 us  42%     bench ``+test=stall``
+=============================================  =========  =======  ======  ==============================
+
+The mass stall meets the limit. Its longest sweep exceeds the 1,024 cycles
+derived above without releases by 40 cycles, with ``rtx_ready`` toggling.
 
 The hot load writes metadata only at open, completion and close, so its
 banks are nearly idle. A load outside the two specified ones can write
@@ -1091,12 +1120,12 @@ The points below remain open. Each gives what would settle it.
 =====  ======================================================================  ========
 Point  Subject and what would settle it                                        Section
 =====  ======================================================================  ========
-1      A sweep bound that includes releases. The held write of each release    4.5
-       stops sweep reads, and one slice with many stalled transfers can
-       release at every third edge. Settled by a derived bound, or by a
-       slice-level run with every transfer of one slice stalled under a
-       metadata write at every other cycle, together with the top
-       testbench's ``SWEEP_MAX`` under the workload and after a failed path.
+1      A derived sweep bound that includes releases. The held write of each    4.5
+       release stops sweep reads. The mass stall of ``+test=stall``, with
+       every bank-0 transfer of every slice or of one slice stalled under a
+       metadata write at every other cycle, measured 1,064 cycles at most,
+       within the limit. No bound covers every order of releases and event
+       writes. Settled by a derived bound.
 2      The SRAM read and address-setup figures rest on typical-only views.     3.1
        Settled by an SRAM view with corners.
 =====  ======================================================================  ========
