@@ -340,7 +340,15 @@ covers it.
      - low
      - A directed run with extents that differ in single high bits, and a
        proof or a run for the dead-entry match.
-     - Not covered yet.
+     - ``+test=records``, extents whose bounds differ in one bit from 8 to
+       15. It fails with bit 9 of the end stuck at 0 in the used test. Bit 9
+       of the start stuck at 0 changes that test only for a slot whose start
+       equals its end with bit 9 set, or lies 512 above its end, and no
+       stored slot is either (section 3.3). Without the dead-entry match a
+       dead entry is fetched instead of formed at once, and the entries
+       behind it leave one or more cycles later with the same words
+       (``+test=backpressure``, ``+test=race``). No release edge is
+       specified, so that is not covered yet.
    * - L-6
      - The 2 us sweep bound was measured at normal and hot load only. A
        mass stall, in which every open transfer stalls in one sweep, was
@@ -348,7 +356,9 @@ covers it.
      - medium
      - A bench run with every open transfer of every slice stalled in one
        sweep at full event load, ``rtx_ready`` high and then toggling.
-     - Not covered yet (specification, section 14, point 1).
+     - ``+test=stall``, 2,048 stalled transfers, then 256 in slice 0 alone.
+       The longest sweep is 1,064 cycles (1.18 us), within 2 us (section
+       4.5). A derived bound is still open (section 14, point 1).
 
 2. Budgets confirmed
 ====================
