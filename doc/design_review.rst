@@ -341,10 +341,11 @@ covers it.
      - A directed run with extents that differ in single high bits, and a
        proof or a run for the dead-entry match.
      - ``+test=records``, extents whose bounds differ in one bit from 8 to
-       15. It fails with bit 9 of the end stuck at 0 in the used test. Bit 9
-       of the start stuck at 0 changes that test only for a slot whose start
-       equals its end with bit 9 set, or lies 512 above its end, and no
-       stored slot is either (section 3.3). Without the dead-entry match a
+       15. A copy of the RTL with bit 9 of the end stuck at 0 in the used
+       test passed every earlier run and fails this one. Bit 9 of the start
+       stuck at 0 changes that test only for a slot whose start equals its
+       end with bit 9 set, or lies 512 above its end, and no stored slot is
+       either (section 3.3). Without the dead-entry match a
        dead entry is fetched instead of formed at once, and the entries
        behind it leave one or more cycles later with the same words
        (``+test=backpressure``, ``+test=race``). No release edge is
