@@ -58,6 +58,11 @@ mutants: mutants-rdv_top
 $(addprefix mutants-,$(LEVELS)): mutants-%: $(VIEW)
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.mutants
 
+# Proofs on the scanner's cuts (sby with abc), on two cores
+.PHONY: formal
+formal:
+	taskset -c 0-1 formal/run_formal
+
 # ----------------------------------------------------------------------------
 # Constraints before routing
 # ----------------------------------------------------------------------------
@@ -161,4 +166,4 @@ $(VIEW_OUT)/%.sdc: constraints/%.sdc
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views views signoff pictures check-floorplan bench mutants early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views views signoff pictures check-floorplan bench mutants formal early equiv model"

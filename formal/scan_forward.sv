@@ -13,14 +13,14 @@ module scan_forward_props (
     input wire fetch_request
 );
 
-    // Sanity target: a live request does occur, so this must fail
+    // REACH_FETCH and REACH_HIT1 are reached, so their tasks must fail
     always @(posedge clk) begin
         if (rst_n) begin
-`ifdef SANITY
+`ifdef REACH_FETCH
             assert (!fetch_request);
-`elsif HIT1
+`elsif REACH_HIT1
             assert (!(requesting & ~target_dead & buffer_hit1));
-`else
+`elsif HIT0
             assert (!(requesting & ~target_dead & buffer_hit0));
 `endif
         end
