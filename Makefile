@@ -59,9 +59,14 @@ $(addprefix mutants-,$(LEVELS)): mutants-%: $(VIEW)
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.mutants
 
 # Proofs on the scanner's cuts (sby with abc), on two cores
-.PHONY: formal
+.PHONY: formal slice-races
 formal:
 	taskset -c 0-1 formal/run_formal
+
+# Directed slice runs of the scanner's races (Verilator)
+slice-races:
+	mkdir -p build/slice_races
+	taskset -c 0-1 formal/run_slice_races
 
 # ----------------------------------------------------------------------------
 # Constraints before routing
