@@ -237,12 +237,10 @@ runs and records no results. A case that no run exercises yet is marked
        and an entry whose index is in the merge register is dead (sections
        3.2 and 4.2).
      - ``pipeline_scan_forward``. Not covered at the top: no run of the
-       testbench was seen to take a record from the write buffer, and a
-       count over all eleven runs found none. An open drains from the buffer
-       within four edges, and its first fetch comes five edges after its
-       metadata write at the earliest, so the case may be unreachable in the
-       RTL. Neither that nor the model's counterexample has been checked
-       against the RTL by a proof. The mutation check's survivor
+       testbench was seen to take a record from the write buffer. On a cut of
+       the slice the forward from entry 0 is reached only after a release
+       met by its own visit (specification, section 4.7, ``hit0_trace``),
+       and it has not been seen on the slice. The mutation check's survivor
        ``buffer_hit0`` stuck at 0 stands for this gap.
    * - MC-4
      - The release wrote its metadata word at the grant edge, which an event
@@ -330,17 +328,24 @@ covers it.
        was never reached by a run, and the claim that it cannot fire was
        not proved.
      - medium
-     - A formal proof on the slice, or a directed test from its trace.
-     - Not covered yet.
+     - None, the claim is false on the cut. ``make formal`` task
+       ``hit0_trace`` (abc bmc3) reaches the forward at edge 18 through the
+       repeat listing of V-1 (specification, section 4.7).
+     - The cut's trace. Not reproduced on the slice:
+       ``formal/slice_search.sv`` ran 159 million cycles without it
+       (specification, section 14, point 4).
    * - L-5
      - The claim that bit 9 of an extent's start in the used test is
        unreachable is wrong on its face: an extent from 100 to 612 differs
        in bit 9 alone. The claim that the merge register's match of a dead
        entry changes no port was not proved either.
      - low
-     - A directed run with extents that differ in single high bits, and a
-       proof or a run for the dead-entry match.
-     - Not covered yet.
+     - A directed run with extents that differ in single high bits. The
+       claim for the dead-entry match is false: without it a dead target
+       asks for a bank read, and a second refusal raises ``bubble``.
+     - ``make formal`` task ``dead_miter stuck`` (abc bmc3, differs at edge
+       7) and ``make slice-races`` run ``slice_dead_twin`` (``bubble``
+       differs at cycle 1159). The bit 9 run is not covered yet.
    * - L-6
      - The 2 us sweep bound was measured at normal and hot load only. A
        mass stall, in which every open transfer stalls in one sweep, was
@@ -349,6 +354,30 @@ covers it.
      - A bench run with every open transfer of every slice stalled in one
        sweep at full event load, ``rtx_ready`` high and then toggling.
      - Not covered yet (specification, section 14, point 1).
+
+The proofs on a cut of the slice (specification, section 4.7) gave the case
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V-1
+     - An abort is released at the edge after the visit that reads its own
+       address. The visit decides after the release, finds the index
+       unlisted and stalled by the old metadata, and lists it again, so a
+       second abort word for the same transfer leaves the slice.
+     - high
+     - None yet, the RTL is frozen. A visit must not list an index released
+       since its read (specification, section 14, point 3).
+     - ``make slice-races`` run ``slice_forward0`` fails with two abort
+       words for index 80, cycles 1919 and 1929. A repeat resend by the same
+       path was not run.
 
 2. Budgets confirmed
 ====================

@@ -539,6 +539,69 @@ interface specification, section 8, and the engine cannot check it. A close
 answered ``NOT_OPEN`` means that an abort word is on its way, and the ID
 stays unusable until the scheduler has taken it.
 
+4.7 Proofs on a cut of the slice
+--------------------------------
+
+The scanner's forward from the write buffer and its dead match are checked
+with SBY (``make formal``, ``formal/``) on a cut of the slice. The cut holds
+the slice's own scanner, write buffer, bank arbiter and event pipe. Every
+slice input, the record and metadata read data and the activity bits are free
+at each edge. So are the merge register's record, status code and change flag,
+and ``init_done``, which may rise at any edge after reset and then stays high.
+Events of different IDs are at least two edges apart, as the distributor
+spaces them. Each clock gate is modelled as an enable on its flops. The cut
+thus holds every behaviour of the slice. A property proved on it holds on the
+slice, and a trace found on it must be replayed on the slice.
+
+The tasks and their results are listed below. Times are for one core.
+
+=============================  =====================================================  =========  ======  =======  ==================
+Task                           Property                                               Engine     Depth   Time     Result
+=============================  =====================================================  =========  ======  =======  ==================
+``reach_fetch``                no bank read is ever requested (false on purpose)      abc bmc3   30      2 s      trace at edge 8
+``reach_hit1``                 no live request takes buffer entry 1 (false)           abc bmc3   30      4 s      trace at edge 14
+``hit0_trace``                 no live request takes buffer entry 0                   abc bmc3   40      6 s      trace at edge 18
+``entry0_source``              entry 0 is taken only when it holds a zero record      abc pdr    none    15 min   undecided
+``entry0_source_bad``          entry 0 is never taken with a zero record (false)      abc bmc3   40      4 s      trace at edge 18
+``dead_miter stuck``           scanner equals its copy with the dead match at 0       abc bmc3   30      5 s      differs at edge 7
+``dead_miter same``            scanner equals an unchanged copy                       abc bmc3   12      4 s      no difference
+=============================  =====================================================  =========  ======  =======  ==================
+
+A live request is one in ``FETCH_REQUEST`` whose target is not dead.
+``make formal`` runs every task but ``entry0_source``, which no engine has
+decided, and fails on any other outcome than the one listed. The two miter
+copies take the same free inputs and start with zero in the registers that
+reset does not clear. With the stuck term forced into the unchanged copy,
+``dead_miter same`` fails at edge 7 as ``dead_miter stuck`` does.
+
+The trace of ``hit0_trace`` releases an abort at the edge at which a visit
+reads the released entry's own address. The entry leaves the list before the
+visit decides, so the visit finds it unlisted, stalled and aborted by the
+metadata read before the release, and lists it again. The release's zero
+record waits in buffer entry 0 behind an older entry of the same bank, and
+the new entry's fetch takes it from there. The same repeat listing occurs on
+the slice: the directed simulation ``formal/slice_forward0.sv`` sends two
+abort words for transfer index 80 (cycles 1919 and 1929, release at cycle
+1918 one edge after the visit's read). Its zero record drained two edges
+before the second fetch, so that run reads the bank. Random slice runs of
+``formal/slice_search.sv`` (159 million cycles with grants aimed at the
+visits) listed 9,708 released entries again and forwarded from entry 1 70
+times, never from entry 0. The forward from entry 0 is therefore reachable on
+the cut and neither reproduced nor excluded on the slice (section 14).
+
+The dead match (``m_index == target_index`` in ``target_dead``) changes the
+slice's ports. With the term at 0, a target whose transfer is in the merge
+register at the request edge asks for a bank read instead of being formed
+dead at once. If that read is refused at the second edge in a row, the slice
+raises ``bubble``. The directed run ``formal/slice_dead_twin.sv`` drives the
+slice and a copy with the term at 0 alike (two aborts listed at one visit,
+the second one's own chunk reaching the merge register at its second
+request edge, and a read of its bank one edge before) and sees ``bubble``
+differ at cycle 1159. Random twin runs of ``formal/slice_search.sv`` found
+``bubble`` and ``rtx_req`` differences as well. ``make slice-races`` runs
+both directed runs. It passes the twin run and fails ``slice_forward0``,
+which counts two abort words for one transfer (section 14, point 3).
+
 5. Top level
 ============
 
@@ -1099,4 +1162,12 @@ Point  Subject and what would settle it                                        S
        testbench's ``SWEEP_MAX`` under the workload and after a failed path.
 2      The SRAM read and address-setup figures rest on typical-only views.     3.1
        Settled by an SRAM view with corners.
+3      A release at the edge at which a visit reads the released entry's own   4.7
+       address, or one edge later, lists the entry again from metadata read
+       before the release, and a second abort word leaves the slice. The
+       RTL is frozen. Settled by a fix that keeps a visit from listing an
+       index released since its read, with ``slice_forward0`` as its test.
+4      The forward from buffer entry 0 is reachable on the cut but not seen    4.7
+       on the slice. Settled by a slice run that reaches it through point 3,
+       or by a proof on a tighter cut.
 =====  ======================================================================  ========
