@@ -562,14 +562,19 @@ Task                           Property                                         
 ``reach_hit1``                 no live request takes buffer entry 1 (false)           abc bmc3   30      4 s      trace at edge 14
 ``hit0_trace``                 no live request takes buffer entry 0                   abc bmc3   40      6 s      trace at edge 18
 ``entry0_source``              entry 0 is taken only when it holds a zero record      abc pdr    none    15 min   undecided
+``entry0_source_k``            the same, by k-induction                               smtbmc z3  20      8 min    undecided
 ``entry0_source_bad``          entry 0 is never taken with a zero record (false)      abc bmc3   40      4 s      trace at edge 18
 ``dead_miter stuck``           scanner equals its copy with the dead match at 0       abc bmc3   30      5 s      differs at edge 7
 ``dead_miter same``            scanner equals an unchanged copy                       abc bmc3   12      4 s      no difference
 =============================  =====================================================  =========  ======  =======  ==================
 
-A live request is one in ``FETCH_REQUEST`` whose target is not dead.
-``make formal`` runs every task but ``entry0_source``, which no engine has
-decided, and fails on any other outcome than the one listed. The two miter
+A live request is one in ``FETCH_REQUEST`` whose target is not dead. The
+k-induction run ``entry0_source_k`` passed its base case to edge 20 and
+failed its induction step, so it bounds the property to 20 edges after
+reset and proves nothing beyond.
+
+``make formal`` runs every task but the two ``entry0_source`` runs, which no
+engine has decided, and fails on any other outcome than the one listed. The two miter
 copies take the same free inputs and start with zero in the registers that
 reset does not clear. With the stuck term forced into the unchanged copy,
 ``dead_miter same`` fails at edge 7 as ``dead_miter stuck`` does.
