@@ -58,6 +58,16 @@ mutants: mutants-rdv_top
 $(addprefix mutants-,$(LEVELS)): mutants-%: $(VIEW)
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.mutants
 
+# Proofs on the scanner's cuts (sby with abc), on two cores
+.PHONY: formal slice-races
+formal:
+	taskset -c 0-1 formal/run_formal
+
+# Directed slice runs of the scanner's races (Verilator)
+slice-races:
+	mkdir -p build/slice_races
+	taskset -c 0-1 formal/run_slice_races
+
 # ----------------------------------------------------------------------------
 # Constraints before routing
 # ----------------------------------------------------------------------------
@@ -191,4 +201,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan bench mutants early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan bench mutants formal slice-races early equiv model"
