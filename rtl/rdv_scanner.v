@@ -137,6 +137,7 @@ module rdv_scanner (
     reg         visit_read;
     reg         visit_decide;
     reg  [1:0]  visit_hit;
+    reg  [1:0]  visit_released;
     reg  [1:0]  visit_active;
     reg  [31:0] meta0;
     reg  [31:0] meta1;
@@ -156,8 +157,10 @@ module rdv_scanner (
     assign hit_m  = {2{m_valid  & (m_index[8:1]  == sweep_address)}} & {m_index[0],  ~m_index[0]};
 
     // An event of the index anywhere from the input register to the merge
-    // register, or past the merge register since the read, cancels the visit
-    assign in_flight = visit_hit | hit_in | hit_a | hit_r | hit_m;
+    // register, or past the merge register since the read, cancels the visit.
+    // So does a release of the index since the read, because the metadata
+    // read before its held write would list the index again.
+    assign in_flight = visit_hit | visit_released | hit_in | hit_a | hit_r | hit_m;
 
     rdv_clock_gate u_meta_gate (
         .clk     (clk),
@@ -335,6 +338,7 @@ module rdv_scanner (
     wire        next_ready;
     wire [39:0] head_word;
     wire [30:0] head_meta;
+    wire [1:0]  hit_release;
 
     assign head_index     = entry_index[head];
     assign head_ready     = entry_valid[head] & entry_formed[head];
@@ -357,12 +361,23 @@ module rdv_scanner (
                        {1'b1, entry_retry[head] + 3'd1, entry_path[head], entry_mask[head], now};
 
     assign abort_valid  = granted & entry_abort[head];
+    assign hit_release  = {2{granted & (head_index[8:1] == sweep_address)}} & {head_index[0], ~head_index[0]};
     assign abort_index  = head_index;
     assign drain_urgent = head_ready & entry_abort[head] & ~entry_hit[head];
 
     assign next_head  = head + 2'd1;
     assign next_ready = pop ? (entry_valid[next_head] & entry_formed[next_head] & ~entry_hit[next_head] & ~match_m[next_head]) :
                               (head_ready & ~head_dead);
+
+    // A visit's decision is taken two edges after its read; releases of the
+    // visited address in between are gathered here.
+    always @(posedge clk) begin
+        if (sweep_grant) begin
+            visit_released <= hit_release;
+        end else begin
+            visit_released <= visit_released | hit_release;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
