@@ -4,7 +4,10 @@
 `timescale 1ns / 1ps
 `default_nettype none
 
-module slice_forward0;
+module slice_forward0 #(
+    // 0 releases the target as an abort, 7 as a resend
+    parameter [2:0] RETRY_LIMIT = 3'd0
+);
 
     reg         clk = 1'b0;
     reg         rst_n = 1'b0;
@@ -44,7 +47,7 @@ module slice_forward0;
         .cfg_scan_enable (1'b1),
         .cfg_timeout     (16'd1),
         .cfg_path_mask   (8'hff),
-        .cfg_retry_limit (3'd0)
+        .cfg_retry_limit (RETRY_LIMIT)
     );
 
     // ------------------------------------------------------------------------
