@@ -328,12 +328,14 @@ covers it.
        was never reached by a run, and the claim that it cannot fire was
        not proved.
      - medium
-     - None, the claim is false on the cut. ``make formal`` task
-       ``hit0_trace`` (abc bmc3) reaches the forward at edge 18 through the
-       repeat listing of V-1 (specification, section 4.7).
-     - The cut's trace. Not reproduced on the slice:
-       ``formal/slice_search.sv`` ran 159 million cycles without it
-       (specification, section 14, point 4).
+     - None for the forward itself. On a cut of the slice, ``abc bmc3``
+       reached it at edge 18 only through the repeat listing of V-1, which
+       is fixed. On the fixed scanner bmc3 found no trace to edge 26 and
+       ``abc pdr`` did not decide in 23 minutes (specification, section
+       4.7).
+     - Not covered. The mutant survives the sign-off's draw, and the
+       forward is neither reached nor excluded (specification, section 14,
+       point 3).
    * - L-5
      - The claim that bit 9 of an extent's start in the used test is
        unreachable is wrong on its face: an extent from 100 to 612 differs
@@ -377,16 +379,22 @@ below.
      - Fix or reason
      - Covered by
    * - V-1
-     - An abort is released at the edge after the visit that reads its own
-       address. The visit decides after the release, finds the index
-       unlisted and stalled by the old metadata, and lists it again, so a
-       second abort word for the same transfer leaves the slice.
+     - A transfer is released at the edge at which a visit reads its own
+       address, or one edge later. The entry leaves the list before the
+       visit decides, so the visit, on metadata read before the release's
+       held write, finds the index unlisted and stalled, and lists it
+       again. A second abort word, or a second resend at once, leaves the
+       slice for the same transfer.
      - high
-     - None yet, the RTL is frozen. A visit must not list an index released
-       since its read (specification, section 14, point 3).
-     - ``make slice-races`` run ``slice_forward0`` fails with two abort
-       words for index 80, cycles 1919 and 1929. A repeat resend by the same
-       path was not run.
+     - A release of the visited address between the read and the decision
+       cancels the visit for that entry, as an event in flight does
+       (``visit_released`` in the scanner, commit ``27c3ad8``;
+       specification, section 4.4).
+     - ``make slice-races`` runs ``slice_forward0`` (abort) and
+       ``slice_resend0`` (resend). Before the fix both sent two words for
+       index 80 (cycles 1919 and 1929, and 1919 and 1927); with it both
+       send one. The top's bench passes its 12 runs with the fix, and the
+       whole sign-off of run R21 ran on it.
 
 2. Budgets confirmed
 ====================

@@ -484,6 +484,13 @@ the merge register since the read.
 * An event that reaches the slice after an abort's release finds the zero
   record in the write buffer and sees the transfer as not open.
 
+A release of an index between the metadata read and the decision of a visit
+at its address cancels the visit for that entry in the same way, as an
+event would. The read took the metadata from before the release's held
+write, and the entry left the list at the grant, so the visit would
+otherwise list it again and send a second resend or abort word (design
+review, V-1).
+
 With these rules, a completion, a close or a reopen that falls between a
 scanner read and its write stands. A late chunk in the pipeline at the
 moment of an abort drops the abort, rather than merging into the zero record
@@ -582,46 +589,43 @@ spaces them. Each clock gate is modelled as an enable on its flops. The cut
 thus holds every behaviour of the slice. A property proved on it holds on the
 slice, and a trace found on it must be replayed on the slice.
 
-The tasks and their results are listed below. Times are for one core.
+The tasks and their results are listed below, on the scanner with the fix
+of section 4.4 for releases during a visit. Times are for one core, with
+other work running on the machine.
 
-=============================  =====================================================  =========  ======  =======  ==================
+=============================  =====================================================  =========  ======  =======  ==============================
 Task                           Property                                               Engine     Depth   Time     Result
-=============================  =====================================================  =========  ======  =======  ==================
-``reach_fetch``                no bank read is ever requested (false on purpose)      abc bmc3   30      2 s      trace at edge 8
-``reach_hit1``                 no live request takes buffer entry 1 (false)           abc bmc3   30      4 s      trace at edge 14
-``hit0_trace``                 no live request takes buffer entry 0                   abc bmc3   40      6 s      trace at edge 18
-``entry0_source``              entry 0 is taken only when it holds a zero record      abc pdr    none    15 min   undecided
-``entry0_source_k``            the same, by k-induction                               smtbmc z3  20      8 min    undecided
-``entry0_source_bad``          entry 0 is never taken with a zero record (false)      abc bmc3   40      4 s      trace at edge 18
-``dead_miter stuck``           scanner equals its copy with the dead match at 0       abc bmc3   30      5 s      differs at edge 7
-``dead_miter same``            scanner equals an unchanged copy                       abc bmc3   12      4 s      no difference
-=============================  =====================================================  =========  ======  =======  ==================
+=============================  =====================================================  =========  ======  =======  ==============================
+``reach_fetch``                no bank read is ever requested (false on purpose)      abc bmc3   30      4 s      trace at edge 8
+``dead_miter stuck``           scanner equals its copy with the dead match at 0       abc bmc3   30      6 s      differs at edge 7
+``dead_miter same``            scanner equals an unchanged copy                       abc bmc3   12      6 s      no difference
+``reach_hit1``                 no live request takes buffer entry 1 (false)           abc bmc3   30      23 min   no trace to edge 27, stopped
+``hit0_trace``                 no live request takes buffer entry 0                   abc bmc3   40      23 min   no trace to edge 26, stopped
+``hit0_proof``                 the same, unbounded                                    abc pdr    none    23 min   undecided, stopped at frame 9
+``entry0_source_bad``          entry 0 is never taken with a zero record (false)      abc bmc3   40      15 min   no trace to edge 27, timed out
+=============================  =====================================================  =========  ======  =======  ==============================
 
-A live request is one in ``FETCH_REQUEST`` whose target is not dead. The
-k-induction run ``entry0_source_k`` passed its base case to edge 20 and
-failed its induction step, so it bounds the property to 20 edges after
-reset and proves nothing beyond.
+A live request is one in ``FETCH_REQUEST`` whose target is not dead.
+``make formal`` runs the first three tasks, in about 16 seconds, and fails
+on any other outcome than the one listed. With the stuck term forced into
+the unchanged copy, ``dead_miter same`` fails at edge 7 as ``dead_miter
+stuck`` does. The two miter copies take the same free inputs and start with
+zero in the registers that reset does not clear. The other tasks stay in
+``formal/scan_forward.sby`` for longer runs.
 
-``make formal`` runs every task but the two ``entry0_source`` runs, which no
-engine has decided, and fails on any other outcome than the one listed. The two miter
-copies take the same free inputs and start with zero in the registers that
-reset does not clear. With the stuck term forced into the unchanged copy,
-``dead_miter same`` fails at edge 7 as ``dead_miter stuck`` does.
-
-The trace of ``hit0_trace`` releases an abort at the edge at which a visit
-reads the released entry's own address. The entry leaves the list before the
-visit decides, so the visit finds it unlisted, stalled and aborted by the
-metadata read before the release, and lists it again. The release's zero
-record waits in buffer entry 0 behind an older entry of the same bank, and
-the new entry's fetch takes it from there. The same repeat listing occurs on
-the slice: the directed simulation ``formal/slice_forward0.sv`` sends two
-abort words for transfer index 80 (cycles 1919 and 1929, release at cycle
-1918 one edge after the visit's read). Its zero record drained two edges
-before the second fetch, so that run reads the bank. Random slice runs of
-``formal/slice_search.sv`` (159 million cycles with grants aimed at the
-visits) listed 9,708 released entries again and forwarded from entry 1 70
-times, never from entry 0. The forward from entry 0 is therefore reachable on
-the cut and neither reproduced nor excluded on the slice (section 14).
+Before the fix, bmc3 reached buffer entry 1 at edge 14 and entry 0 at edge
+18 on the cut. Both traces released an abort at the edge at which a visit
+read the released entry's own address. The entry left the list before the
+visit decided, so the visit, on metadata read before the release, found it
+unlisted and stalled and listed it again. The release's zero record waited
+in a buffer entry behind an older entry of the same bank, and the new
+entry's fetch took it from there. The same repeat listing occurred on the
+slice: the directed simulations ``slice_forward0`` and ``slice_resend0``
+sent two abort words, or two resends, for transfer index 80 (design review,
+V-1). With the fix both send one. On the fixed scanner no forward is reached
+within the depths above, and the unbounded proof is undecided, so the
+forward from entry 0 is neither shown nor excluded. The top's bench reaches
+the forward from entry 1.
 
 The dead match (``m_index == target_index`` in ``target_dead``) changes the
 slice's ports. With the term at 0, a target whose transfer is in the merge
@@ -631,10 +635,9 @@ raises ``bubble``. The directed run ``formal/slice_dead_twin.sv`` drives the
 slice and a copy with the term at 0 alike (two aborts listed at one visit,
 the second one's own chunk reaching the merge register at its second
 request edge, and a read of its bank one edge before) and sees ``bubble``
-differ at cycle 1159. Random twin runs of ``formal/slice_search.sv`` found
-``bubble`` and ``rtx_req`` differences as well. ``make slice-races`` runs
-both directed runs. It passes the twin run and fails ``slice_forward0``,
-which counts two abort words for one transfer (section 14, point 3).
+differ at cycle 1159. Random twin runs of ``formal/slice_search.sv``, on the
+scanner before the fix, found ``bubble`` and ``rtx_req`` differences as well. ``make slice-races`` runs
+the twin run and both release races.
 
 5. Top level
 ============
@@ -1196,12 +1199,7 @@ Point  Subject and what would settle it                                        S
        writes. Settled by a derived bound.
 2      The SRAM read and address-setup figures rest on typical-only views.     3.1
        Settled by an SRAM view with corners.
-3      A release at the edge at which a visit reads the released entry's own   4.7
-       address, or one edge later, lists the entry again from metadata read
-       before the release, and a second abort word leaves the slice. The
-       RTL is frozen. Settled by a fix that keeps a visit from listing an
-       index released since its read, with ``slice_forward0`` as its test.
-4      The forward from buffer entry 0 is reachable on the cut but not seen    4.7
-       on the slice. Settled by a slice run that reaches it through point 3,
-       or by a proof on a tighter cut.
+3      The forward from buffer entry 0 is neither reached nor excluded on      4.7
+       the fixed scanner. Settled by a slice run that reaches it, or by a
+       proof on a tighter cut.
 =====  ======================================================================  ========
