@@ -320,6 +320,35 @@ proc bisect {items size} {
 }
 
 set enable_net [input_net $scan_enable_port]
+
+# Timing-driven placement may already have buffered the enable, which would
+# leave one of its buffers driving more loads than the tree allows, so those
+# buffers are taken out and their loads join the tree.
+set dissolved 0
+set found 1
+while {$found} {
+    set found 0
+    foreach iterm [$enable_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} {
+                $load disconnect
+                $load connect $enable_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr dissolved
+        set found 1
+        break
+    }
+}
+puts "scan_en: $dissolved placement buffers taken out"
+
 set loads {}
 foreach iterm [$enable_net getITerms] {
     if {[$iterm isInputSignal]} {

@@ -180,7 +180,10 @@ set unbudgeted_ports  {rst_n rst_axi_n scan_mode scan_en}   ;# bounds or case an
 set repair_corners    {SS FF}
 set setup_corner      SS
 set hold_corner       FF
-set hold_margin       15                  ;# ps, the top reads block hold 4 to 6 ps worse flat
+# Flat timing references the top's port budgets to the mean clock arrival
+# over every register, slices included, about 22 ps at FF ahead of the
+# top's own registers that sign-off uses, so the top repairs hold with more.
+set hold_margin       [expr {$design eq "rdv_top" ? 22 : 15}]   ;# ps, blocks read 4 to 6 ps worse flat
 set hold_buffer_limit 10.0                ;# % of cell area
 
 # ----------------------------------------------------------------------------
