@@ -31,12 +31,8 @@ report_cts
 # The two domains exchange data on the same edge, so clk_axi must reach its
 # registers when clk reaches those of the east strip.  The tree builder
 # takes no latency target, so a chain of buffers at the root of clk_axi
-# adds the difference, one buffer at a time.  The chain scales less from
-# the slow to the fast corner than the clk tree with the slices' own, so
-# the gap is taken as the mean of both corners.  Placement estimates are
-# used, less their measured excess over extraction on the clk side, since
-# global routes read the clk tree 50 to 70 ps later than extraction after
-# detailed routing does, and the clk_axi tree within about 5 ps of it.
+# adds the difference.  Placement estimates are used, less their measured
+# excess over extraction of the routed top on each side.
 if {$design eq "rdv_top"} {
     set block [ord::get_db_block]
     set slices_east 0
@@ -54,38 +50,84 @@ if {$design eq "rdv_top"} {
     }
     set follower_pins [register_clock_pins $follower_clock]
 
-    set step 0.0
-    for {set added 0} {1} {incr added} {
-        set gap 0.0
+    proc chain_gaps {} {
+        global east_pins follower_pins leader_clock follower_clock repair_corners leader_estimate_excess \
+            follower_estimate_excess
+        set gaps {}
         foreach corner $repair_corners {
             lassign [arrival_spread $east_pins $leader_clock $corner] count target
             set target [expr {$target - [dict get $leader_estimate_excess $corner]}]
             lassign [arrival_spread $follower_pins $follower_clock $corner] - mean
+            set mean [expr {$mean - [dict get $follower_estimate_excess $corner]}]
             puts [format "%-4s %s %.1f ps east of the slices (%d registers), %s %.1f ps, %d delay buffers" \
-                      $corner $leader_clock $target $count $follower_clock $mean $added]
-            set gap [expr {$gap + ($target - $mean) / [llength $repair_corners]}]
+                      $corner $leader_clock $target $count $follower_clock $mean \
+                      [llength [get_cells -quiet ${follower_clock}_delay*]]]
+            dict set gaps $corner [expr {$target - $mean}]
         }
-        if {$added > 0} {
-            set step [expr {$gap_before - $gap}]
-            if {$step <= 0.0} {
-                error "a delay buffer on $follower_clock added no latency"
-            }
-        } else {
-            # Unknown before the first buffer; about one buffer's delay
-            set step 20.0
+        return $gaps
+    }
+    proc mean_gap {gaps} {
+        set sum 0.0
+        dict for {corner gap} $gaps {
+            set sum [expr {$sum + $gap}]
         }
-        if {$gap < $step / 2.0} {
-            break
-        }
+        return [expr {$sum / [dict size $gaps]}]
+    }
+    proc worst_gap {gaps} {
+        return [tcl::mathfunc::max {*}[lmap gap [dict values $gaps] {expr {abs($gap)}}]]
+    }
+    proc add_delay_buffer {} {
+        global follower_clock delay_buffer delay_limit
         if {[llength [get_cells -quiet ${follower_clock}_delay*]] >= $delay_limit} {
-            error "$follower_clock is still $gap ps early with $delay_limit delay buffers"
+            error "$follower_clock is still early with $delay_limit delay buffers"
         }
         set buffer [insert_buffer -net $follower_clock -buffer_cell $delay_buffer \
                         -buffer_name ${follower_clock}_delay -net_name ${follower_clock}_delay]
         set_dont_touch $buffer
         estimate_parasitics -placement
-        set gap_before $gap
     }
+
+    # Whole buffers while the mean gap of the corners exceeds half a buffer
+    set gaps [chain_gaps]
+    set step 20.0
+    while {[mean_gap $gaps] >= $step / 2.0} {
+        set before [mean_gap $gaps]
+        add_delay_buffer
+        set gaps [chain_gaps]
+        set step [expr {$before - [mean_gap $gaps]}]
+        if {$step <= 0.0} {
+            error "a delay buffer on $follower_clock added no latency"
+        }
+    }
+
+    # A buffer adds about twice the delay at SS that it adds at FF, more than
+    # the clk tree's ratio, so the chain is trimmed to the worse corner: one
+    # buffer more if it is still early, then faster twins of its buffers
+    # while they bring the worse corner closer.
+    if {[worst_gap $gaps] > $delay_trim_target && [mean_gap $gaps] > 0.0} {
+        add_delay_buffer
+        set gaps [chain_gaps]
+    }
+    foreach twin $delay_faster_twins {
+        foreach buffer [get_cells -quiet ${follower_clock}_delay*] {
+            if {[worst_gap $gaps] <= $delay_trim_target} {
+                break
+            }
+            set master [get_property [get_lib_cells -of_objects $buffer] name]
+            unset_dont_touch $buffer
+            replace_cell $buffer $twin
+            estimate_parasitics -placement
+            set trial [chain_gaps]
+            if {[worst_gap $trial] < [worst_gap $gaps]} {
+                set gaps $trial
+            } else {
+                replace_cell $buffer $master
+                estimate_parasitics -placement
+            }
+            set_dont_touch $buffer
+        }
+    }
+    puts [format "%s chain: worst corner %.1f ps from %s" $follower_clock [worst_gap $gaps] $leader_clock]
 }
 
 # ----------------------------------------------------------------------------

@@ -167,11 +167,16 @@ set cts_buffer_distance 60                ;# um, the top's trunk branches run 11
 set leader_clock      clk
 set follower_clock    clk_axi
 set delay_buffer      BUFx4_ASAP7_75t_L
+set delay_faster_twins {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL}
+set delay_trim_target 3.0                 ;# ps, the chain's aim at the worse corner
 set delay_limit       24                  ;# buffers at most in the delay chain
-# Placement estimates read the clk tree at the crossing registers later than
-# extraction of the routed top does (run R16: 19 ps at SS, 10 ps at FF); the
-# chain aims at the extracted arrival.
-set leader_estimate_excess {SS 19.0 FF 10.0}
+# Placement estimates read both trees later than extraction of the routed
+# top does, so the chain aims at the extracted arrivals.  Each excess is
+# the mean over three routed tops of commit b0505fa and its chain trials,
+# of the estimate against the crossing registers' extracted mean: clk
+# 14.2 ps at SS and 7.7 ps at FF, clk_axi 3.0 and 1.7 ps.
+set leader_estimate_excess   {SS 14.2 FF 7.7}
+set follower_estimate_excess {SS 3.0 FF 1.7}
 set unbudgeted_ports  {rst_n rst_axi_n scan_mode scan_en}   ;# bounds or case analysis, no budget
 
 # ----------------------------------------------------------------------------
