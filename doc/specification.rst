@@ -923,17 +923,17 @@ Item                             Derivation                                     
 ===============================  ================================================  =====================
 record banks (LEF outline)       2 x 16.72 x 84.00 um                              2,809 um2
 metadata banks (LEF outline)     2 x 8.36 x 42.00 um                               702 um2
-standard cells, slice            synthesis, scan flops at their swapped size       1,382 um2
-slice core area                  (1,382 + 3,511) / (0.54 - taps)                   about 9,170 um2
-slice core                       width 1.08 x height, height over 88 um            99.360 x 92.340 um
-slice die                        core and its margin                               101.088 x 94.500 um
-slice utilization                after detailed placement, target 54%              54.6%
+standard cells, slice            synthesis, scan flops at their swapped size       1,389 um2
+slice core area                  (1,389 + 3,511) / (0.54 - taps)                   about 9,215 um2
+slice core                       area / height, height over 88 um                  99.792 x 92.340 um
+slice die                        core and its margin                               101.520 x 94.500 um
+slice utilization                after detailed placement, target 54%              54.3%
 column channel                                                                     9.984 um
 spine                                                                              11.88 um
 top core height                  2 x 94.500 + 11.88                                200.880 um
 top die height                   core and its margin                               203.040 um
 top die width                    2.4 x 203.040, on the 0.432 um grid               487.296 um
-strips                           (485.568 - 4 x 101.088 - 3 x 9.984) / 2           25.632 um
+strips                           (485.568 - 4 x 101.520 - 3 x 9.984) / 2           24.768 um
 top die area                     487.296 x 203.040                                 98,940 um2
 aspect ratio                     487.296 / 203.040                                 2.40:1
 ===============================  ================================================  =====================
@@ -946,9 +946,9 @@ at low density along the spine. The earlier outline of 562.464 x 234.360 um
 (131,819 um2, runs R5 to R15) padded the strips to 91.7 um each to reach
 the ratio with upright 86.8 x 110.2 um slices.
 
-In die coordinates the column centres lie at x = 77.0, 188.1, 299.2 and
-410.3 um, symmetric about the die centre at 243.6 um. The far column centre
-is about 384 um along the spine from the inner edge of the strip that
+In die coordinates the column centres lie at x = 76.4, 187.9, 299.4 and
+410.9 um, symmetric about the die centre at 243.6 um. The far column centre
+is about 385 um along the spine from the inner edge of the strip that
 serves it, plus a few micrometres to the spine edge, within the 560 um run
 that the port budgets of section 5.5 allow for.
 
@@ -1023,7 +1023,7 @@ over (run R10).
 The ``clk`` pin is on the north edge at the die's centre. Its tree drops on
 M7 to the spine and branches symmetrically to the eight slice clock pins,
 which sit at the centre of each slice's spine edge. The column centres are
-symmetric about the die centre (55.5 um and 166.6 um either side), so every
+symmetric about the die centre (55.8 um and 167.3 um either side), so every
 branch has the same length. The branches along the spine are 111 um long,
 so the tree is buffered every 60 um at most with a 30 ps slew target,
 which keeps the trunk's buffer inputs under the 60 ps limit once routed. The top's own registers in the two strips are
@@ -1137,7 +1137,7 @@ Item                                   Figure                  Limit or capacity
 =====================================  ======================  ======================  =========================
 latency, west to east port             9 cycles                10 cycles               2.1
 event rate, spread load                900 M events/s          781 M chunks/s          2.2
-slice utilization, placed              54.6%                   54% target              7.1
+slice utilization, placed              54.3%                   54% target              7.1
 slice spine-edge pins                  163                     about 1,300 M5 tracks   7.3
 spine long wires                       232                     432 M4 and M6 tracks    7.3
 slice inputs, top's part               at most 535 ps          650 to 700 ps budget    5.5
@@ -1173,15 +1173,15 @@ cells at the top                    13,000                  3,321 and the 8 slic
 flip-flops at the top                                       1,117
 top standard-cell area                                      523 um2
 SLVT share of the top                                       0.4%
-slice outline and utilization       120 x 112 um, 54%       101.088 x 94.500 um, 54.6%
+slice outline and utilization       120 x 112 um, 54%       101.520 x 94.500 um, 54.3%
 die outline                         560 x 236 um            487.296 x 203.040 um
 longest scan chain                                          967 flops, every slice chain
-hold buffer area share                                      3.59% slice, 3.83% top
+hold buffer area share                                      3.16% slice, 4.63% top
 ==================================  ======================  =======================================
 
-The outline rows come from the compact outline of run R16, and the last
-row from its routed levels (2.92% and 3.05% on the earlier outline, run
-R13). The chained spine OR (section 7.3) took the top to 3,421 cells.
+The outline rows come from the layout of commit ``acb0349`` (run R21's
+record), and the last row from its routed levels (2.92% and 3.05% on the
+earlier outline, run R13). The chained spine OR (section 7.3) took the top to 3,421 cells.
 
 14. Open points
 ===============
