@@ -13,15 +13,15 @@ Nepheline-RDV integration notes
 Nepheline-RDV (``rdv_top``) is the rendezvous tracking engine of a 4x400G
 HPC NIC, built on ASAP7 for 900 MHz. It is delivered as one hard block of
 487.296 x 203.040 um (98,940 um2). The block holds eight copies of the
-hardened tracker slice (``rdv_slice``, 101.088 x 94.500 um) in two rows
+hardened tracker slice (``rdv_slice``, 101.520 x 94.500 um) in two rows
 about a spine channel, and the top's own logic sits in a west and an east
-strip of 25.632 um. Events enter on the west edge, and status words and
+strip of 24.768 um. Events enter on the west edge, and status words and
 retransmit requests leave on the east edge. The clocks, resets, scan ports
 and the AXI4-Lite register port are on the north edge, and the south edge
 has no pins.
 
-These notes describe release 1.0 of the block, laid out by run R16 and
-signed off at both levels by run {{SIGNOFF_RUN}}. Every figure names the run that
+These notes describe release 1.0 of the block, commit ``c26dacd``,
+signed off at both levels by its release run R22. Every figure names the run that
 measured it, and the runs are recorded in ``runs/``. Section 9 lists what is
 known and left open.
 
@@ -236,19 +236,19 @@ its pins on the spine edge.
 ============  =====  ===================  ===========
 Instance      Row    Origin x, y (um)     Orientation
 ============  =====  ===================  ===========
-``u_slice0``  north  26.496, 107.460      R0
-``u_slice1``  north  137.568, 107.460     R0
+``u_slice0``  north  25.632, 107.460      R0
+``u_slice1``  north  137.136, 107.460     R0
 ``u_slice2``  north  248.640, 107.460     R0
-``u_slice3``  north  359.712, 107.460     R0
-``u_slice4``  south  26.496, 1.080        MX
-``u_slice5``  south  137.568, 1.080       MX
+``u_slice3``  north  360.144, 107.460     R0
+``u_slice4``  south  25.632, 1.080        MX
+``u_slice5``  south  137.136, 1.080       MX
 ``u_slice6``  south  248.640, 1.080       MX
-``u_slice7``  south  359.712, 1.080       MX
+``u_slice7``  south  360.144, 1.080       MX
 ============  =====  ===================  ===========
 
 ``u_slice(k+4)`` stands under ``u_slice(k)``. The spine channel is 11.88 um
 high (y = 95.580 to 107.460 um), the column channels are 9.984 um wide, and
-the west and east strips are 25.632 um wide each. Signal routing of the top
+the west and east strips are 24.768 um wide each. Signal routing of the top
 uses M2 to M7, and the top crosses a slice only on M7.
 
 3.2 Pins of the top
@@ -258,7 +258,8 @@ The top has 275 signal pins, placed by group on the west, east and north
 edges as below. Each group is spread evenly over the free tracks of its
 span. Buses run from bit 0 upward, so bit 0 lies at the south end of a west
 or east group and at the west end of a north group. The spans were read
-from the routed DEF of run R16 with ``scripts/pin_groups.py``.
+from the routed DEF of commit ``acb0349`` (run R22) with
+``scripts/pin_groups.py``.
 
 =====================  =====  ====================  ==================================================  ====
 Edge                   Layer  Span (um)             Order                                               Pins
@@ -267,10 +268,10 @@ west                   M4     y 61.548 to 141.516   south to north: ``evt_valid`
                                                     ``evt_ready``
 east                   M4     y 61.548 to 141.516   south to north: ``sts_valid``, ``sts_data``,        75
                                                     ``rtx_valid``, ``rtx_data``, ``rtx_ready``
-north, west strip      M5     x 1.884 to 25.452     west to east: ``rst_n``, ``scan_mode``,             41
+north, west strip      M5     x 1.884 to 24.588     west to east: ``rst_n``, ``scan_mode``,             41
                                                     ``scan_en``, ``scan_in``, ``scan_out``
 north, centre          M5     x 243.660             ``clk``                                             1
-north, east strip      M5     x 461.820 to 485.388  west to east: ``clk_axi``, ``rst_axi_n``,           108
+north, east strip      M5     x 462.684 to 485.388  west to east: ``clk_axi``, ``rst_axi_n``,           108
                                                     ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``,
                                                     ``axi_wvalid``, ``axi_wready``, ``axi_wdata``,
                                                     ``axi_wstrb``, ``axi_bvalid``, ``axi_bready``,
@@ -293,12 +294,12 @@ edge and bus bits from 0 upward.
 =============  ====================================================  ====  ==================
 Group          Order, west to east                                   Pins  x (um)
 =============  ====================================================  ====  ==================
-west of clk    ``evt_valid``, ``evt_data``, ``rst_n``,               81    19.212 to 50.028
+west of clk    ``evt_valid``, ``evt_data``, ``rst_n``,               81    19.308 to 50.268
                ``cfg_scan_enable``, ``cfg_timeout``,
                ``cfg_path_mask``, ``cfg_retry_limit``, ``scan_en``,
                ``scan_in[0]``, ``scan_out[0]``
-centre         ``clk``                                               1     50.556
-east of clk    ``scan_in[1]``, ``scan_out[1]``, ``init_done``,       81    50.940 to 81.852
+centre         ``clk``                                               1     50.796
+east of clk    ``scan_in[1]``, ``scan_out[1]``, ``init_done``,       81    51.420 to 82.188
                ``sweep_done``, ``bubble``, ``rtx_grant``,
                ``rtx_req``, ``rtx_valid``, ``rtx_data``,
                ``sts_valid``, ``sts_data``
@@ -331,25 +332,27 @@ at SS and FF, each with a 5% derate on cells and nets.
 -------------------
 
 The mean insertion delay from each clock pin to the top's port registers
-is given below, as the sign-off's clocks check measured it in run R19.
+is given below, as the sign-off's clocks check measured it in the release
+run R22.
 
 ======  ==============  ==================  ==========================
 Corner  ``clk`` (ps)    ``clk_axi`` (ps)    ``clk_axi`` after ``clk``
 ======  ==============  ==================  ==========================
-SS      333.3           334.2               0.9 ps
-TT      246.8           246.8               0.0 ps
-FF      198.0           195.1               -2.9 ps
+SS      328.6           325.1               -3.5 ps
+TT      244.4           242.4               -2.0 ps
+FF      196.9           194.4               -2.5 ps
 ======  ==============  ==================  ==========================
 
-In the same run the clock skew was 19.6 ps, the skew of the port registers
-9.0 ps on ``clk`` and 2.4 ps on ``clk_axi``, and the clock slew 20.4 ps.
+In the same run the clock skew was 15.6 ps, the skew of the port registers
+5.7 ps on ``clk`` and 5.0 ps on ``clk_axi``, and the clock slew 19.0 ps.
 The tree balances the top's registers to the slices' registers, using the
-slice's internal tree from its Liberty (a mean of 141.0 ps at SS and
-81.4 ps at FF, run R19). ``clk_axi`` is delayed at its root by a chain of
+slice's internal tree from its Liberty (a mean of 141.2 ps at SS and
+80.7 ps at FF, run R22). ``clk_axi`` is delayed at its root by a chain of
 buffers to meet ``clk`` at the east strip, where the two domains exchange
 data. At the registers that cross between the domains (241 on ``clk``
-and 64 on ``clk_axi``), ``clk_axi`` arrives 0.5 ps after ``clk`` at SS and 4.4 ps before it at FF (``make
-check-clock-balance``, run R19, limit 10 ps).
+and 64 on ``clk_axi``), ``clk_axi`` arrives 0.0 ps after ``clk`` at SS and
+2.8 ps before it at FF (``make check-clock-balance``, run R22, limit
+10 ps).
 
 The port budgets of section 6 are referenced to a register at the mean
 arrival, not to the clock pin. The chip's clock tree must allow for the
@@ -491,18 +494,18 @@ and 65 for VSS, as listed in the top's sign-off configuration. The chip's
 bump plan must give the block at least these bumps at these places, or
 the drop below must be measured again.
 
-The static drop measured in run R19 is given below, at the workload's
-power (159.5 mW at TT for the block, 19.70 mW for a slice).
+The static drop measured in the release run R22 is given below, at the
+workload's power (160.0 mW at TT for the block, 19.73 mW for a slice).
 
 =========  ================  =================  ======  ==================================
 Level      VDD               VSS                Share   Worst place
 =========  ================  =================  ======  ==================================
-rdv_slice  0.109% (0.77 mV)  0.110% (0.77 mV)   1%      at metadata bank 1
-rdv_top    1.58% (11.0 mV)   1.59% (11.1 mV)    2%      VDD over ``u_slice2``, VSS over
+rdv_slice  0.110% (0.77 mV)  0.109% (0.77 mV)   1%      at metadata bank 1
+rdv_top    1.58% (11.1 mV)   1.55% (10.8 mV)    2%      VDD over ``u_slice2``, VSS over
                                                         ``u_slice7``
 =========  ================  =================  ======  ==================================
 
-The sum, 1.70%, lies within the 3% limit. The fakeram macros have no
+The sum, 1.69%, lies within the 3% limit. The fakeram macros have no
 layout, so their own grid and drop are not part of these figures.
 
 8. Test
@@ -540,7 +543,7 @@ speed has been established.
 9. Open items
 =============
 
-Nothing fails in the sign-off of either level (run R19). The items below
+Nothing fails in the sign-off of either level (release run R22). The items below
 are known and left as they are.
 
 ==============================  ==================================================================
@@ -555,8 +558,8 @@ SRAM timing                     Rests on typical-only views with a 10% derate, s
 Extraction corners              One set of RC rules serves SS, TT and FF.
 Capture mode                    Not timed, so no capture speed has been established (section 8).
 Flat port budgets               Timed flat, the port budgets are referenced to the mean arrival
-                                over all registers, slices included, and setup reads +86.1 ps
-                                against +105.0 ps on the slice views (run R19).
+                                over all registers, slices included, and setup reads +51.2 ps
+                                against +126.3 ps on the slice views (run R22).
 TT timing models                Written by the same rule as SS and FF, but not read by ``make
                                 check-views``.
 Bump plan                       The IR figures of section 7.2 hold for the bump places given

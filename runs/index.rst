@@ -39,6 +39,7 @@ R17   both        f3b7b89    CI, clean      --        --        --         --   
 R18   rdv_slice   f3b7b89    sign-off       +60.8     0         +11.9      9         0      SIGNOFF PASS, compact outline
 R19   both        5280cc5    sign-off       +105.0    0         +8.8       4         0      SIGNOFF PASS at both levels
 R21   both        0117388    sign-off       +142.3    0         +5.3       --        0      PASS at both, 2 project checks fail
+R22   both        c26dacd    release        +126.3    0         +17.6      --        0      release 1.0, PASS at both levels
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
