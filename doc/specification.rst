@@ -985,10 +985,10 @@ east they are placed in this order: ``evt_valid``, ``evt_data``, ``rst_n``,
 ``cfg_*``, ``scan_en``, ``scan_in[0]`` and ``scan_out[0]``, ``clk`` at the
 centre, ``scan_in[1]`` and ``scan_out[1]``, ``init_done``, ``sweep_done``,
 ``bubble``, ``rtx_*`` and ``sts_*``. They take the middle 62% of the
-101.1 um edge, between the record banks, where the logic lies. Spread over
+101.5 um edge, between the record banks, where the logic lies. Spread over
 90% of the edge, they drew the logic towards the corners: the slice lost
 28 ps of setup and the top's global route doubled its overflow. On vertical
-M5 at a 48 nm pitch the 62.7 um pin field has about 1,300 tracks, so the
+M5 at a 48 nm pitch the 62.9 um pin field has about 1,300 tracks, so the
 pins take an eighth of them.
 
 The top's pins are placed by group. The ``evt_*`` pins lie on the west edge
