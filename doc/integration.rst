@@ -104,7 +104,8 @@ Each clock pin carries the level's clock tree as its clock tree path, so
 a chip-level tree can balance the block from its insertion delay.
 
 The top's ports fall into the groups below in its SS and FF models, as
-``make check-views`` classified them on the build of commit ``c21cee5``.
+``make check-views`` classified them on the layout of release 1.0 (commit
+``acb0349`` onward).
 
 ===========================  =====  ====================================================================
 Group                        Ports  Ports and arcs
@@ -128,10 +129,10 @@ run, with ideal clocks and no output load, are given below.
 Level          Corner  Setup  Hold   Clock to      Latest output                       Earliest output
                                      output
 =============  ======  =====  =====  ============  ==================================  ==================================
-``rdv_top``    SS      115    112    266           716.8 ps, ``scan_out[18]``          126.6 ps, ``sts_data[22]``
-``rdv_top``    FF      115    112    266           372.2 ps, ``scan_out[18]``          59.6 ps, ``axi_rdata[23]``
-``rdv_slice``  SS      79     79     160           197.3 ps, ``init_done``             123.6 ps, ``rtx_data[28]``
-``rdv_slice``  FF      79     79     160           94.2 ps, ``init_done``              59.5 ps, ``rtx_data[28]``
+``rdv_top``    SS      115    112    266           717.8 ps, ``scan_out[18]``          124.6 ps, ``axi_rdata[26]``
+``rdv_top``    FF      115    112    266           373.5 ps, ``scan_out[18]``          59.3 ps, ``axi_rdata[26]``
+``rdv_slice``  SS      79     79     160           191.4 ps, ``init_done``             118.6 ps, ``scan_out[1]``
+``rdv_slice``  FF      79     79     160           97.9 ps, ``init_done``              61.5 ps, ``bubble``
 =============  ======  =====  =====  ============  ==================================  ==================================
 
 Each output has two clock-to-output groups in its model, one for early and
@@ -164,8 +165,8 @@ LEF on GDS                  every LEF pin shape must lie on a pin shape of the s
 ==========================  ===============================================================================
 
 The timing checks run on both levels at SS and FF. The TT models are
-written by the same rule, but are not checked. On the build of commit
-``c21cee5`` every check passed. The LEF-on-GDS check compared 365 pin
+written by the same rule, but are not checked. On the layout of release
+1.0 every check passed (CI of commit ``c26dacd``). The LEF-on-GDS check compared 365 pin
 shapes of the top (125 on M4, 150 on M5, 90 on M9) and 207 of the slice
 (163 on M5, 44 on M6).
 
