@@ -41,7 +41,7 @@ $(VIEW): $(call stamp,scripts/restricted_view.py flow/approved_cells.txt)
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-build/rdv_slice/synth/synth.v: $(call stamp,$(SLICE_RTL) constraints/rdv_slice.func.sdc tools/synth.tcl) $(VIEW)
+build/rdv_slice/synth/synth.v: $(call stamp,$(SLICE_RTL) constraints/rdv_slice.func.sdc constraints/grades.sdc tools/synth.tcl) $(VIEW)
 	@mkdir -p $(@D)
 	$(SYNTH_PIN) $(SYNTH) tools/synth.tcl rdv_slice $(@D) $(SYNTH_THREADS) $(SLICE_RTL) \
 	    > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
@@ -49,7 +49,7 @@ build/rdv_slice/synth/synth.v: $(call stamp,$(SLICE_RTL) constraints/rdv_slice.f
 	scripts/check_cells $(SLICE_MACROS) $@ > $(@D)/check_cells.txt; \
 	    status=$$?; cat $(@D)/check_cells.txt; exit $$status
 
-build/rdv_top/synth/synth.v: $(call stamp,$(TOP_RTL) constraints/rdv_top.func.sdc tools/synth.tcl) $(VIEW) $(SLICE_LIB)
+build/rdv_top/synth/synth.v: $(call stamp,$(TOP_RTL) constraints/rdv_top.func.sdc constraints/grades.sdc tools/synth.tcl) $(VIEW) $(SLICE_LIB)
 	@mkdir -p $(@D)
 	SLICE_LIB=$(SLICE_LIB) $(SYNTH_PIN) $(SYNTH) tools/synth.tcl rdv_top $(@D) $(SYNTH_THREADS) $(TOP_RTL) \
 	    > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
