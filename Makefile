@@ -39,6 +39,11 @@ include flow/flow.mk
 SIGNOFF ?= signoff
 LEVELS  := rdv_slice rdv_top
 
+# One layout is signed off at two speed grades (constraints/grades.sdc):
+# each grade has its own sign-off configuration for each level.
+GRADES        := 900mhz 1ghz
+GRADE_CONFIGS := rdv_slice rdv_top rdv_slice_1ghz rdv_top_1ghz
+
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
@@ -71,12 +76,12 @@ slice-races:
 # ----------------------------------------------------------------------------
 # Constraints before routing
 # ----------------------------------------------------------------------------
-.PHONY: early early-rdv_slice early-rdv_top
-early: early-rdv_slice early-rdv_top
-early-rdv_slice: build/rdv_slice/global_place.def
-	$(SIGNOFF) run signoff/rdv_slice.toml --early $< --out build/signoff/rdv_slice.early
-early-rdv_top: build/rdv_top/synth/synth.v slice-views
-	$(SIGNOFF) run signoff/rdv_top.toml --early $< --out build/signoff/rdv_top.early
+.PHONY: early early-rdv_slice early-rdv_top early-rdv_slice_1ghz early-rdv_top_1ghz
+early: early-rdv_slice early-rdv_top early-rdv_slice_1ghz early-rdv_top_1ghz
+early-rdv_slice early-rdv_slice_1ghz: early-%: build/rdv_slice/global_place.def
+	$(SIGNOFF) run signoff/$*.toml --early $< --out build/signoff/$*.early
+early-rdv_top early-rdv_top_1ghz: early-%: build/rdv_top/synth/synth.v slice-views
+	$(SIGNOFF) run signoff/$*.toml --early $< --out build/signoff/$*.early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -95,7 +100,8 @@ check-cells-placed: build/rdv_slice/detail_place.def
 # and then the top, and the project's own checks below.
 # The check-hold-% and check-floorplan-routed-% patterns stay off .PHONY,
 # whose targets no pattern rule serves.
-.PHONY: signoff flat-timing scan-check-routed check-cells-all check-clock-balance
+.PHONY: signoff flat-timing $(addprefix flat-timing-,$(GRADES)) scan-check-routed check-cells-all \
+        check-clock-balance $(addprefix check-clock-balance-,$(GRADES)) check-min-period
 signoff:
 	scripts/run_signoff
 
@@ -105,8 +111,10 @@ signoff:
 release:
 	scripts/run_release
 
-flat-timing: build/rdv_top/final.odb build/rdv_slice/final.odb $(VIEW)
-	PNR="$(PNR)" scripts/flat_timing
+# Flat timing of each grade, in a folder of its own
+flat-timing: $(addprefix flat-timing-,$(GRADES))
+$(addprefix flat-timing-,$(GRADES)): flat-timing-%: build/rdv_top/final.odb build/rdv_slice/final.odb $(VIEW)
+	GRADE=$* FLAT_DIR=build/flat/$* PNR="$(PNR)" scripts/flat_timing
 
 scan-check-routed: build/rdv_slice/final.odb build/rdv_top/final.odb
 	SLICE_NETLIST=build/rdv_slice/final.v TOP_NETLIST=build/rdv_top/final.v WORK_DIR=build/scan_routed \
@@ -121,9 +129,16 @@ check-cells-all: $(CELL_CHECKS)
 	    scripts/check_cells $$macros $$file || status=1; \
 	done; exit $$status
 
-# clk_axi within 10 ps of clk at the crossing registers, SS and FF
-check-clock-balance: build/rdv_top/final.odb
-	PNR="$(PNR_PIN) $(PNR)" scripts/check_clock_balance
+# clk_axi within 10 ps of clk at the crossing registers, SS and FF, under
+# each grade's constraints
+check-clock-balance: $(addprefix check-clock-balance-,$(GRADES))
+$(addprefix check-clock-balance-,$(GRADES)): check-clock-balance-%: build/rdv_top/final.odb
+	GRADE=$* PNR="$(PNR_PIN) $(PNR)" scripts/check_clock_balance
+
+# The slice view's minimum period at SS within each grade's clock, ahead of
+# the top's sign-off on that view (specification 5.6)
+check-min-period: build/rdv_slice/rdv_slice_SS.lib
+	scripts/check_min_period $< constraints/grades.sdc $(GRADES)
 
 check-hold-%: build/%/final.odb
 	PNR="$(PNR_PIN) $(PNR)" scripts/check_hold_buffers $*
@@ -135,7 +150,7 @@ check-floorplan-routed-%: build/%/final.def
 # configuration from the routed grid
 .PHONY: power-sources
 power-sources: build/rdv_top/final.def
-	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/rdv_top.toml
+	$(PYTHON) scripts/bump_sources.py --def $< --config signoff/rdv_top.impl.toml
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -147,6 +162,7 @@ VIEW_OUT     := build/views
 VIEW_CORNERS := SS TT FF
 VIEW_FILES   := $(VIEW_OUT)/rdv_top.gds $(VIEW_OUT)/rdv_slice.gds \
                 $(VIEW_OUT)/restricted_view.py $(VIEW_OUT)/approved_cells.txt $(VIEW_OUT)/README.rst \
+                $(VIEW_OUT)/grades.sdc \
                 $(foreach level,$(LEVELS),$(VIEW_OUT)/$(level).v $(VIEW_OUT)/$(level).def $(VIEW_OUT)/$(level).lef \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(level)_$(corner).lib $(VIEW_OUT)/$(level)_$(corner).spef) \
                     $(foreach mode,func shift,$(VIEW_OUT)/$(level).$(mode).sdc))
@@ -157,7 +173,7 @@ VIEW_CHECK_ENV = PNR="$(PNR_PIN) $(PNR)" PYTHON_EXE=$(PYTHON_EXE) \
 
 .PHONY: views check-views check-views-faults
 views: $(VIEW_FILES)
-	$(PYTHON) scripts/views_signoff.py --out $(VIEW_OUT)/signoff $(addprefix --level ,$(LEVELS)) \
+	$(PYTHON) scripts/views_signoff.py --out $(VIEW_OUT)/signoff $(addprefix --level ,$(GRADE_CONFIGS)) \
 	    $(if $(filter 1,$(RELEASE)),--release)
 	cd $(VIEW_OUT) && sha256sum $(notdir $(VIEW_FILES)) $$(find signoff -type f | sort) > SHA256SUMS
 	@echo "views in $(VIEW_OUT), listed in $(VIEW_OUT)/SHA256SUMS"

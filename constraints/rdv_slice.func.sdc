@@ -3,10 +3,13 @@
 # ============================================================================
 # Times in ps and loads in fF, the units of the ASAP7 libraries.
 
+# The grade sets the period and the port budgets (constraints/grades.sdc).
+source [file join [file dirname [file normalize [info script]]] grades.sdc]
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -48,26 +51,26 @@ set clk_ref [at_mean_arrival clk]
 # Event, grant, reset and configuration inputs
 # ----------------------------------------------------------------------------
 set broadcast [get_ports {evt_valid evt_data* cfg_*}]
-set_input_delay {*}$clk_ref -max 700 $broadcast
+set_input_delay {*}$clk_ref -max $slice_in_wide $broadcast
 set_input_delay {*}$clk_ref -min 0   $broadcast
 
 # rtx_grant is a point-to-point wire from the egress, and rst_n fans out to
 # every register of the slice, so both leave the slice more time.
-set_input_delay {*}$clk_ref -max 650 [get_ports {rtx_grant rst_n}]
+set_input_delay {*}$clk_ref -max $slice_in_point [get_ports {rtx_grant rst_n}]
 set_input_delay {*}$clk_ref -min 0   [get_ports {rtx_grant rst_n}]
 
 # ----------------------------------------------------------------------------
 # Status, retransmit and scanner outputs
 # ----------------------------------------------------------------------------
 set to_top [get_ports {sts_valid sts_data* rtx_req rtx_valid rtx_data* bubble init_done sweep_done}]
-set_output_delay {*}$clk_ref -max 750 $to_top
+set_output_delay {*}$clk_ref -max $slice_out $to_top
 set_output_delay {*}$clk_ref -min 0   $to_top
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$clk_ref -max 700 $scan_inputs
+set_input_delay {*}$clk_ref -max $slice_scan_in $scan_inputs
 set_input_delay {*}$clk_ref -min 0   $scan_inputs
-set_output_delay {*}$clk_ref -max 750 [get_ports scan_out*]
+set_output_delay {*}$clk_ref -max $slice_scan_out [get_ports scan_out*]
 set_output_delay {*}$clk_ref -min 0   [get_ports scan_out*]

@@ -3,15 +3,18 @@
 # ============================================================================
 # Times in ps and loads in fF, the units of the ASAP7 libraries.
 
+# The grade sets the periods (constraints/grades.sdc).
+source [file join [file dirname [file normalize [info script]]] grades.sdc]
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # clk_axi is clk divided by two outside the block, rising with every other
 # rising edge of clk. Both clocks start at 0, so clk_axi is timed as a second
 # clock of the same origin, synchronously with clk.
-create_clock -name clk_axi -period 2222 [get_ports clk_axi]
+create_clock -name clk_axi -period $clk_axi_period [get_ports clk_axi]
 
 set_clock_uncertainty -setup 35 [get_clocks {clk clk_axi}]
 set_clock_uncertainty -hold  8  [get_clocks {clk clk_axi}]
@@ -99,6 +102,6 @@ set_output_delay {*}$axi_ref -min 0   [get_ports {scan_out[18]}]
 # rst_n and rst_axi_n assert asynchronously at their synchronizers and are
 # released through them, so each port is bounded to one period of its clock
 # instead of being timed to an edge, and has no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_axi_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_axi_period -ignore_clock_latency -from [get_ports rst_axi_n]
 set_false_path -hold -from [get_ports {rst_n rst_axi_n}]

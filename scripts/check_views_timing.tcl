@@ -93,9 +93,19 @@ set stream [open $sdc_file r]
 set sdc_text [read $stream]
 close $stream
 set clock_periods [dict create]
+# A period may name a variable of the grades file beside the constraints,
+# read at the grade in GRADE or, without it, at the implementation grade.
+set grades_file $view_dir/grades.sdc
+if {[file exists $grades_file]} {
+    source $grades_file
+}
 foreach {-> name period port} [regexp -all -inline -line \
         {^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)\s+\[get_ports\s+(\S+)\]} $sdc_text] {
-    dict set clock_periods $port $period
+    if {[catch {subst -nocommands -nobackslashes $period} value] || ![string is double -strict $value]} {
+        fail "period '$period' of clock $name in $sdc_file is no number"
+        continue
+    }
+    dict set clock_periods $port $value
 }
 if {[dict size $clock_periods] == 0} {
     fail "$sdc_file creates no clock on a port"

@@ -1,24 +1,8 @@
 # ============================================================================
-# rdv_slice.toml  Sign-off configuration of the tracker slice
+# rdv_slice.toml  Sign-off configuration of the tracker slice, 900 MHz grade
 # ============================================================================
-include = "signoff/rdv_slice.limits.toml"
+include = ["signoff/rdv_slice.limits.toml", "signoff/rdv_slice.impl.toml"]
 design  = "designs/rdv_slice.json"
-
-[files]
-synth = "build/rdv_slice/synth/synth.v"
-def   = "build/rdv_slice/final.def"
-gds   = "build/rdv_slice/final.gds"
-
-# Restricted view
-[[corner]]
-name = "SS"
-lib  = ["build/view/lib/SS/*.lib"]
-[[corner]]
-name = "TT"
-lib  = ["build/view/lib/TT/*.lib"]
-[[corner]]
-name = "FF"
-lib  = ["build/view/lib/FF/*.lib"]
 
 # Port budgets of the slice, from the top's one-cycle distribution and
 # gather paths (specification, slice port budgets)
@@ -94,25 +78,7 @@ load_ff = 5
 [[mode]]
 name = "func"
 sdc  = ["constraints/rdv_slice.func.sdc"]
+vars = { grade = "900mhz" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rdv_slice.shift.sdc"]
-
-# Memories
-[[macro]]
-name  = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.v"]
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["evt_data[32]", "evt_data[33]"]
-reason = "bits 33:32 of the event word are ignored, as the interface specification, section 3.1, states"
