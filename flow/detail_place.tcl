@@ -11,9 +11,20 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_a
 
 # Stitch buffers first find a legal site, then repair works on real places.
 detailed_placement
+
+# The top's reset net is planned before any repair (reset_net.tcl).
+if {$design eq "rdv_top"} {
+    source $flow_dir/reset_net.tcl
+    plan_reset_net
+    detailed_placement
+}
 estimate_parasitics -placement
 
-repair_design -max_utilization $repair_max_util
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_utilization $repair_max_util
+
+# Nets held constant in the functional mode are repaired too.
+repair_design_free_modes -slew_margin $slew_margin -cap_margin $slew_margin -max_utilization $repair_max_util
+
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util
 
 detailed_placement

@@ -26,7 +26,7 @@ endef
 # ----------------------------------------------------------------------------
 # The netlist counts by content too, so a synthesis that gives the same
 # netlist redoes no layout.
-build/%/floorplan.odb: $(call stamp,build/%/synth/synth.v constraints/%.func.sdc flow/floorplan.tcl $(LAYOUT_COMMON))
+build/%/floorplan.odb: $(call stamp,build/%/synth/synth.v constraints/%.func.sdc constraints/grades.sdc flow/floorplan.tcl $(LAYOUT_COMMON))
 	$(call run_stage,$*,floorplan)
 
 build/%/pdn.odb: build/%/floorplan.odb $(call stamp,flow/pdn.tcl)
@@ -41,7 +41,7 @@ build/%/global_place.odb: build/%/scan_swap.odb $(call stamp,flow/global_place.t
 build/%/scan_stitch.odb: build/%/global_place.odb $(call stamp,flow/scan_stitch.tcl)
 	$(call run_stage,$*,scan_stitch)
 
-build/%/detail_place.odb: build/%/scan_stitch.odb $(call stamp,flow/detail_place.tcl)
+build/%/detail_place.odb: build/%/scan_stitch.odb $(call stamp,flow/detail_place.tcl flow/reset_net.tcl)
 	$(call run_stage,$*,detail_place)
 
 # Routing stages of either level.  Fill goes in ahead of detailed routing,
@@ -109,7 +109,7 @@ build/%/final.spef: build/%/final.odb
 
 # level_views LEVEL STAGE INPUTS
 define level_views
-build/$(1)/$(1)_%.lib: $(3) $$(call stamp,flow/abstract.tcl constraints/$(1).func.sdc)
+build/$(1)/$(1)_%.lib: $(3) $$(call stamp,flow/abstract.tcl constraints/$(1).func.sdc constraints/grades.sdc)
 	DESIGN=$(1) TIMING_CORNER=$$* ABSTRACT_STAGE=$(2) $$(PNR_PIN) $$(PNR) $$(PNR_FLAGS) flow/abstract.tcl \
 	    > build/$(1)/abstract_$$*.log 2>&1 || \
 	    { tail -n 30 build/$(1)/abstract_$$*.log; exit 1; }

@@ -43,6 +43,9 @@ global_route -start_incremental
 # 100 ps of setup.  There only the nets that break a limit are repaired, and
 # the others are held while it runs.
 set held {}
+foreach port [get_ports -quiet $mode_ports] {
+    unset_case_analysis $port
+}
 if {$repair_limit_nets_only} {
     with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     set broken {}
@@ -64,6 +67,9 @@ if {$repair_limit_nets_only} {
 repair_design -max_utilization $repair_max_util
 if {[llength $held] > 0} {
     unset_dont_touch $held
+}
+foreach port [get_ports -quiet $mode_ports] {
+    set_case_analysis 0 $port
 }
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util
 

@@ -97,6 +97,23 @@ proc read_constraints {} {
     }
 }
 
+# Sign-off checks slew and load on nets that case analysis holds constant
+# too, which repair passes over: an INVx1 behind scan_mode drove six loads
+# 100 um off at 332 ps against 320 at sign-off (run R25).  This repair runs
+# with the mode ports free, and then holds them at 0 again, as the
+# functional constraints do.
+proc repair_design_free_modes {args} {
+    global mode_ports
+    set held [get_ports -quiet $mode_ports]
+    foreach port $held {
+        unset_case_analysis $port
+    }
+    repair_design {*}$args
+    foreach port $held {
+        set_case_analysis 0 $port
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------

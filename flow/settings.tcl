@@ -147,9 +147,18 @@ set min_clock_layer   M4
 set layer_adjustment  0.25
 set place_density     0.62
 set placement_padding 1                   ;# sites either side in global placement
-set setup_margin      0.0
+# Repair aims 40 ps past the clock: at 1.0 GHz the slice's view must give
+# a minimum period of 1,000 ps at SS without the reconvergence credit of
+# about 15 ps that its own run takes, and keep 15 ps of its own slack
+# (specification 5.6). With 0 the slice signed off at +16 ps (run R24).
+set setup_margin      40.0                ;# ps
 set repair_max_util   [expr {$design eq "rdv_top" ? 95 : 80}]   ;# slices fill most of the top
-set placed_wns_target -0.055              ;# ns, slow corner, ideal clocks
+set placed_wns_target -0.055
+# Sign-off's extraction read up to 4% more slew than the flow's on the
+# routed top at 1.0 GHz (run R25, an INVx1 into six loads at 332 ps
+# against 320), so placement repairs slew and load with this much in hand.
+set slew_margin       10                  ;# % of each slew and capacitance limit
+set mode_ports        {scan_mode scan_en} ;# held by case analysis in the functional mode              ;# ns, slow corner, ideal clocks
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -179,6 +188,12 @@ set leader_estimate_excess   {SS 14.2 FF 7.7}
 set follower_estimate_excess {SS 3.0 FF 1.7}
 set unbudgeted_ports  {rst_n rst_axi_n scan_mode scan_en}   ;# bounds or case analysis, no budget
 
+# Top reset net (reset_net.tcl): RVT repeaters at steps of at most the
+# distance of the cross-die budget's repeated stage (specification 5.5)
+set reset_net           rst_n
+set reset_repeater      BUFx6f_ASAP7_75t_R
+set reset_repeater_step 112.0             ;# um
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
@@ -188,7 +203,10 @@ set hold_corner       FF
 # Flat timing references the top's port budgets to the mean clock arrival
 # over every register, slices included, about 22 ps at FF ahead of the
 # top's own registers that sign-off uses, so the top repairs hold with more.
-set hold_margin       [expr {$design eq "rdv_top" ? 22 : 15}]   ;# ps, blocks read 4 to 6 ps worse flat
+# The slice's input ports read about 8 ps worse at sign-off than here, whose
+# reference arrival is taken late: at 1.0 GHz a 15 ps margin left +1.7 ps
+# on evt_data (run R24), so the slice takes the top's margin too.
+set hold_margin       22                  ;# ps, blocks read 4 to 6 ps worse flat
 set hold_buffer_limit 10.0                ;# % of cell area
 
 # ----------------------------------------------------------------------------
