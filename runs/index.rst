@@ -40,11 +40,17 @@ R18   rdv_slice   f3b7b89    sign-off       +60.8     0         +11.9      9    
 R19   both        5280cc5    sign-off       +105.0    0         +8.8       4         0      SIGNOFF PASS at both levels
 R21   both        0117388    sign-off       +142.3    0         +5.3       --        0      PASS at both, 2 project checks fail
 R22   both        c26dacd    release        +126.3    0         +17.6      --        0      release 1.0, PASS at both levels
+R23   both        c26dacd    timing         -44.2     --        +7.2       --        --     release 1.0 at 1.0 GHz; flat -59.8
+R24   rdv_slice   07909e2    timing         +39.3     0         +16.6      0         --     1.0 GHz; view min period 930.9 ps
+R25   rdv_top     07909e2    timing         +20.2     0         +16.8      0         --     1.0 GHz; rst_n planned, 494 ps
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
 
 Rows R12 and R13 give the top's figures; the slice's are those of R8.
+From R23 on, the figures are those of the 1.0 GHz grade unless the row
+says otherwise; R23's WNS is the slice's own at the grade's budgets, on
+the release 1.0 layout.
 
 The RTL is frozen at commit ``72a8906``. Runs R10 to R14 ran that RTL, and
 a later change to ``rtl/`` needs a reason from a report, a review or a
