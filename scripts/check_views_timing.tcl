@@ -246,5 +246,6 @@ if {$failures} {
     puts "FAIL  $block $corner: $failures faults in the LEF and Liberty"
     exit 1
 }
-puts "pass  $block $corner: LEF and Liberty agree, wrapper linked, port table in $table_file"
+set grade_note [expr {[info exists ::env(GRADE)] ? " at grade $::env(GRADE)" : ""}]
+puts "pass  $block $corner$grade_note: LEF and Liberty agree, wrapper linked, port table in $table_file"
 exit 0
