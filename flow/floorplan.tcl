@@ -55,6 +55,13 @@ if {$design eq "rdv_slice"} {
     }
     set core_height [snap_up $core_height [expr {2 * $row_height}]]
     set core_width  [snap_up [expr {$core_need / $core_height}] $grid_x]
+    if {[info exists slice_die] && [llength $slice_die] == 2} {
+        puts [format "slice: the utilization target gives a core of %.3f x %.3f um" $core_width $core_height]
+        lassign $slice_die fixed_width fixed_height
+        set core_width  [expr {$fixed_width - 2 * $core_margin_x}]
+        set core_height [expr {$fixed_height - 2 * $core_margin_y}]
+        puts [format "slice: outline fixed at %.3f x %.3f um" $fixed_width $fixed_height]
+    }
 } else {
     set slice_master [$db findMaster rdv_slice]
     set slice_width  [microns [$slice_master getWidth]]

@@ -59,6 +59,10 @@ set slice_utilization     54.0            ;# %, scan flops, taps and macros over
 set utilization_tolerance 2.0             ;# points either side, once placed
 set slice_aspect          1.08            ;# width over height, the record banks standing
 set slice_min_height      88.0            ;# record bank and a 4 um spine-edge band
+# Both grades are a drop-in for release 1.0, whose top floorplan, pins and
+# bumps rest on this slice outline, so the outline is fixed at release
+# 1.0's; the utilization target above is then checked, not applied.
+set slice_die             {101.520 94.500} ;# um, width and height
 set record_master         fakeram_256x128
 set meta_master           fakeram7_256x32
 set record_instances      {u_rec_bank0 u_rec_bank1}
