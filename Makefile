@@ -135,6 +135,15 @@ check-clock-balance: $(addprefix check-clock-balance-,$(GRADES))
 $(addprefix check-clock-balance-,$(GRADES)): check-clock-balance-%: build/rdv_top/final.odb
 	GRADE=$* PNR="$(PNR_PIN) $(PNR)" scripts/check_clock_balance
 
+# Drop-in: each level's outline and pin shapes as release 1.0 had them
+# (doc/pins, written by scripts/pin_table.py from release 1.0's DEFs)
+.PHONY: check-dropin
+check-dropin: build/rdv_slice/final.def build/rdv_top/final.def
+	@status=0; for level in $(LEVELS); do \
+	    $(PYTHON) scripts/pin_table.py check --def build/$$level/final.def \
+	        --table doc/pins/$${level}_release_1.0.txt || status=1; \
+	done; exit $$status
+
 # The slice view's minimum period at SS within each grade's clock, ahead of
 # the top's sign-off on that view (specification 5.6)
 check-min-period: build/rdv_slice/rdv_slice_SS.lib
