@@ -396,6 +396,82 @@ below.
        send one. The top's bench passes its 12 runs with the fix, and the
        whole sign-off of run R21 ran on it.
 
+A review of the 1.0 GHz grade's plan, after release 1.0, gave the cases
+G-1 to G-4, and a review of the release 1.0 layout gave R3-1. The grade's
+sign-off levels are ``rdv_slice_1ghz`` and ``rdv_top_1ghz`` (specification,
+section 5.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G-1
+     - At 1,000 ps with the 900 MHz slice budgets kept, 180 slice endpoints
+       fail: 89 from ``rtx_grant`` (-45.5 ps), 88 merge registers
+       (-44.2 ps), and ``rst_n`` (-27.8 ps) and ``init_done`` (-10.4 ps).
+       At the top the same pins keep +276, +142 and +320 ps.
+     - serious
+     - The slice's port budgets are derived again for the grade from the
+       top's paths on the release 1.0 layout (section 5.6): 670 ps for
+       ``evt_``, ``cfg_`` and the outputs, 530 ps for ``rtx_grant`` and
+       ``rst_n``, 740 and 760 ps for the scan ports. The Vt and repair work
+       went to the merge logic.
+     - Run R23 measured the gap. The grade's slice sign-off and flat timing
+       at 1,000 ps in run R26 (``make signoff``), and
+       ``make flat-timing-1ghz`` in CI.
+   * - G-2
+     - The slice's +66.8 ps on the merge loop includes 14.7 ps of clock
+       reconvergence credit that its Liberty view does not carry: the
+       view's minimum period at SS is 1,059.6 ps. A slice closed to 0 ps at
+       its own level fails the top's minimum-period check and flat timing
+       by about 15 ps.
+     - serious
+     - Repair aims 40 ps past the clock, and the slice closes with at least
+       15 ps of its own slack at 1,000 ps. ``make check-min-period`` checks
+       the view's minimum period against each grade's clock before each
+       top's sign-off; ``tests/check_min_period_faults`` shows it failing.
+     - Runs R24 and R26: the view's minimum period is 931.1 ps. CI runs the
+       check, its faults and flat timing at both grades.
+   * - G-3
+     - The bench converts sweep cycles to ns at 1.111 ns whatever the
+       clock, so at 1.0 GHz its sweep figures overstate the time by about
+       11% (1,064 cycles read 1,182 ns, and take 1,064 ns).
+     - minor
+     - None in the grade, whose bench is that of release 1.0. The README
+       says how the figures are computed; both readings pass 2 us.
+     - The grade's bench in run R26 (``bench_*sweep_ns`` figures).
+   * - G-4
+     - The timeout counts ticks of 256 core cycles, so a ``TIMEOUT`` value
+       written for the 900 MHz block fires about 10% sooner in time at
+       1.0 GHz (8 ticks: 2.28 us against 2.05 us). Not a drop-in for
+       software.
+     - minor
+     - The interface specification (section 5.1) states the tick in cycles
+       at every grade, and the integration notes give software the scaling
+       by grade.
+     - The integration notes, section on speed grades. The bench counts
+       the timeout in cycles and passes unchanged at the grade (run R26).
+   * - R3-1
+     - ``rst_n`` enters at the north-west corner (x = 1.9 um), and both
+       synchronizers sit at x = 357 to 420 um. The path crossed the die
+       through 30 repair buffers, most of them SLVT, in 626 ps at SS. It
+       met its one-period bound, but was left to repair, not planned.
+     - minor
+     - The pins stay (drop-in). The specification, section 6.5, says where
+       each synchronizer sits and why. ``flow/reset_net.tcl`` plans the
+       net before repair: six BUFx6f RVT repeaters at steps of at most
+       112 um, by query of the pin, the slices and the synchronizers, held
+       dont_touch. The router has no per-net layer range, so the layers
+       stay as routed.
+     - Run R25 shows the path before (526 ps, 16 of 17 buffers SLVT) and
+       after (446 ps on the layout of run R26, RVT repeaters); the top's
+       sign-off of run R26 checks the bound at both grades.
+
 2. Budgets confirmed
 ====================
 

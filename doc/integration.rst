@@ -11,7 +11,8 @@ Nepheline-RDV integration notes
 =========
 
 Nepheline-RDV (``rdv_top``) is the rendezvous tracking engine of a 4x400G
-HPC NIC, built on ASAP7 for 900 MHz. It is delivered as one hard block of
+HPC NIC, built on ASAP7 for 1.0 GHz and signed off at two speed grades,
+900 MHz and 1.0 GHz (section 9). It is delivered as one hard block of
 487.296 x 203.040 um (98,940 um2). The block holds eight copies of the
 hardened tracker slice (``rdv_slice``, 101.520 x 94.500 um) in two rows
 about a spine channel, and the top's own logic sits in a west and an east
@@ -22,7 +23,7 @@ has no pins.
 
 These notes describe release 1.0 of the block, commit ``c26dacd``,
 signed off at both levels by its release run R22. Every figure names the run that
-measured it, and the runs are recorded in ``runs/``. Section 9 lists what is
+measured it, and the runs are recorded in ``runs/``. Section 10 lists what is
 known and left open.
 
 2. Hand-off views
@@ -200,7 +201,7 @@ compares the files that each report judged with the build. ``make views
 RELEASE=1`` fails unless both reports are present, have passed, and judged
 exactly the files handed off. ``make release`` builds the views this way
 after the sign-off of both levels in release mode, so the release's views
-carry the reports that passed them (section 9 and ``runs/``).
+carry the reports that passed them (section 10 and ``runs/``).
 
 2.7 Caveats
 -----------
@@ -312,13 +313,14 @@ east of clk    ``scan_in[1]``, ``scan_out[1]``, ``init_done``,       81    51.42
 4.1 Clocks and modes
 --------------------
 
-The block has the two clocks below. Both rise at time 0 in every mode.
+The block has the two clocks below, with the functional periods of the
+900 MHz and the 1.0 GHz grade. Both rise at time 0 in every mode.
 
 =============  ===========================  ====================  ===========  ========================
 Clock          Pin                          Functional period     Shift        Uncertainty, setup/hold
 =============  ===========================  ====================  ===========  ========================
-``clk``        north edge, centre           1.111 ns (900 MHz)    10 ns        35 ps / 8 ps
-``clk_axi``    north edge, east strip       2.222 ns (450 MHz)    10 ns        35 ps / 8 ps
+``clk``        north edge, centre           1.111 or 1.000 ns     10 ns        35 ps / 8 ps
+``clk_axi``    north edge, east strip       2.222 or 2.000 ns     10 ns        35 ps / 8 ps
 =============  ===========================  ====================  ===========  ========================
 
 ``clk_axi`` must be divided from ``clk`` by two outside the block, with its
@@ -371,10 +373,10 @@ section 6, and the constraints of the block are given below.
 =============  ===========  =============================  ===================================  ==================
 Reset          Clock        Minimum low time               Constraint inside the block          Resets
 =============  ===========  =============================  ===================================  ==================
-``rst_n``      ``clk``      4 ``clk`` cycles (4.444 ns)    at most 1,111 ps from the pin,       core and AXI slave
-                                                           no hold check
-``rst_axi_n``  ``clk_axi``  4 ``clk_axi`` cycles           at most 2,222 ps from the pin,       AXI slave only
-                            (8.888 ns)                     no hold check
+``rst_n``      ``clk``      4 ``clk`` cycles (4.444 ns     at most one ``clk`` period from      core and AXI slave
+                            or 4.000 ns)                   the pin, no hold check
+``rst_axi_n``  ``clk_axi``  4 ``clk_axi`` cycles           at most one ``clk_axi`` period from  AXI slave only
+                            (8.888 ns or 8.000 ns)         the pin, no hold check
 =============  ===========  =============================  ===================================  ==================
 
 In scan shift both reset pins are ordinary inputs, timed against their
@@ -426,20 +428,23 @@ the rest against ``clk``.
 ---------
 
 The slice was closed against the budgets below, derived in the
-specification, section 5.5. A top that instantiates the slice must deliver
-its inputs and take its outputs within them. All are timed against ``clk``,
-every minimum delay is 0, and shift mode gives every port 2,500 ps.
+specification, sections 5.5 (900 MHz) and 5.6 (1.0 GHz). A top that
+instantiates the slice must deliver its inputs and take its outputs within
+them. All are timed against ``clk``, every minimum delay is 0, and shift
+mode gives every port 2,500 ps. The 1.0 GHz budgets are the tighter for the
+slice everywhere but at ``rtx_grant`` and ``rst_n``, where the slice keeps
+435 ps against 426 ps at 900 MHz.
 
-=================================================================  ===========  ============
-Ports                                                              Input        Output
-=================================================================  ===========  ============
-``evt_valid``, ``evt_data``, ``cfg_*``                             700 ps       --
-``rtx_grant``, ``rst_n``                                           650 ps       --
-``scan_en``, ``scan_in``                                           700 ps       --
-``sts_valid``, ``sts_data``, ``rtx_req``, ``rtx_valid``,           --           750 ps
+=================================================================  ==================  ==================
+Ports                                                              900 MHz, in / out   1.0 GHz, in / out
+=================================================================  ==================  ==================
+``evt_valid``, ``evt_data``, ``cfg_*``                             700 ps / --         670 ps / --
+``rtx_grant``, ``rst_n``                                           650 ps / --         530 ps / --
+``scan_en``, ``scan_in``                                           700 ps / --         740 ps / --
+``sts_valid``, ``sts_data``, ``rtx_req``, ``rtx_valid``,           -- / 750 ps         -- / 670 ps
 ``rtx_data``, ``bubble``, ``init_done``, ``sweep_done``
-``scan_out``                                                       --           750 ps
-=================================================================  ===========  ============
+``scan_out``                                                       -- / 750 ps         -- / 760 ps
+=================================================================  ==================  ==================
 
 7. Power
 ========
@@ -541,8 +546,58 @@ Two modes are constrained, ``func`` and ``shift``. Capture, with
 ``scan_mode`` high and ``scan_en`` low, is timed in neither, so no capture
 speed has been established.
 
-9. Open items
-=============
+9. Speed grades
+===============
+
+Release 1.1 rates the block at two speed grades from one layout: the GDS,
+LEF, netlists, Liberty models and SPEF are the same files for both, and
+only the constraints differ. It is a drop-in for release 1.0: the outline,
+every pin's edge, order, place and layer, the bump grid, the port budgets
+in ps, the function and the cycle behaviour at every port, the 9-cycle
+latency included, are unchanged.
+
+=============================  ===========================  ===========================
+Item                           900 MHz grade                1.0 GHz grade
+=============================  ===========================  ===========================
+``clk``                        1.111 ns                     1.000 ns
+``clk_axi`` (``clk`` / 2)      2.222 ns (450 MHz)           2.000 ns (500 MHz)
+Sign-off levels                ``rdv_slice``, ``rdv_top``   ``rdv_slice_1ghz``,
+                                                            ``rdv_top_1ghz``
+SDC grade variable             ``set grade 900mhz``         ``set grade 1ghz``
+``rst_n`` bound in the block   1,111 ps from the pin        1,000 ps from the pin
+``rst_axi_n`` bound            2,222 ps from the pin        2,000 ps from the pin
+One ``TIMEOUT`` tick           256 ``clk`` cycles,          256 ``clk`` cycles,
+                               284.4 ns                     256.0 ns
+Minimum reset low time         4.444 ns                     4.000 ns
+=============================  ===========================  ===========================
+
+**Constraints.** ``LEVEL.func.sdc`` sources ``grades.sdc`` from its own
+folder, which sets the periods. Set ``grade`` before reading it; without
+it the SDC reads ``GRADE`` from the environment, and without that the
+1.0 GHz grade. The top's port budgets in ps are the same at both grades,
+so the chip keeps the same time outside the block, and the block keeps
+111 ps less inside it at 1.0 GHz. The slice's own budgets differ by grade
+(section 6.2). ``clk_axi`` must still be ``clk`` divided by two with
+aligned rising edges.
+
+**Software.** The timeout is counted in ticks of 256 core cycles at every
+grade (interface specification, section 5.1), so one ``TIMEOUT`` value
+stands for 10% less time at 1.0 GHz. To keep a timeout ``t`` in ns, write
+``TIMEOUT = ceil(t / (256 x period))``: with a period of 1.111 ns at
+900 MHz and 1.000 ns at 1.0 GHz. A value carried over from the 900 MHz
+grade is scaled by 1.111 and rounded up: the reset value of 16 ticks
+(4.55 us at 900 MHz) becomes 18 ticks (4.61 us) at 1.0 GHz, and 8 ticks
+become 9. The largest supported value, 65,520 ticks, is the same at both
+grades, as are ``SWEEP_LAST`` and ``SWEEP_MAX``, which count cycles: to
+read them in ns, multiply by the grade's period. Every other register is
+the same.
+
+**Power.** Dynamic power rises with the clock, about 11% at 1.0 GHz. The
+sign-off's power and IR figures of each grade are in section 7 and in the
+README.
+
+10. Open items
+==============
 
 Nothing fails in the sign-off of either level (release run R22). The items below
 are known and left as they are.

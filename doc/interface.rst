@@ -279,6 +279,15 @@ bit is clear and whose age ``(now - timestamp) mod 2^16`` is at least the
 nothing. Values above 65,520 ticks can miss a stall, because the age then
 wraps within one sweep, and are not supported.
 
+The tick is 256 cycles of ``clk`` at every speed grade, not a fixed time. A
+``TIMEOUT`` of ``N`` ticks is ``N x 256`` core cycles: 284.4 ns a tick at
+the 900 MHz grade and 256.0 ns at the 1.0 GHz grade. The same value
+therefore stalls an entry about 10% sooner in time at 1.0 GHz (8 ticks:
+2.28 us against 2.05 us), and software that wants a time scales the value
+by the grade (integration notes, section on speed grades). The ages in
+cycles, the sweep's cycles in ``SWEEP_LAST`` and ``SWEEP_MAX``, and every
+cycle count of this document are the same at both grades.
+
 A stalled entry goes into the slice's four-entry pending-resend list and
 the sweep moves on. A stalled entry met while the list is full is left as
 it is for the next sweep. A slice ends a sweep each time its scanner passes
@@ -397,7 +406,7 @@ Address    Name             Type  Reset           Function
 ``0x000``  ``ID``           RO    ``0x4E524456``  block identifier
 ``0x004``  ``CTRL``         RW    ``0x00000001``  bit 0 scanner enable, bit 1 counter clear (write 1, reads 0)
 ``0x008``  ``STATUS``       RO    --              bit 0 memories cleared after reset
-``0x00C``  ``TIMEOUT``      RW    ``0x00000010``  bits 15:0, timeout in ticks of 256 cycles
+``0x00C``  ``TIMEOUT``      RW    ``0x00000010``  bits 15:0, timeout in ticks of 256 ``clk`` cycles
 ``0x010``  ``PATH_MASK``    RW    ``0x000000FF``  bits 7:0, paths in service
 ``0x014``  ``RETRY_LIMIT``  RW    ``0x00000003``  bits 2:0, resends before an abort
 ``0x020``  ``EVENTS``       RO    0               status words sent

@@ -63,14 +63,15 @@ synthesized ones.
 1.3 Clocks and modes
 --------------------
 
-The block has two clocks, given below.
+The block has two clocks, given below for its two speed grades (section
+5.6), which share one layout.
 
-=============  ===============  ================  ==============  ==========================================
-Clock          Port             Functional        Scan shift      Source
-=============  ===============  ================  ==============  ==========================================
-``clk``        ``clk``          1.111 ns          10 ns           core clock of the slices and the top
-``clk_axi``    ``clk_axi``      2.222 ns          10 ns           ``clk`` divided by two outside the block
-=============  ===============  ================  ==============  ==========================================
+=============  ===========  ==================  ==================  ==========  ==========================================
+Clock          Port         900 MHz grade       1.0 GHz grade       Scan shift  Source
+=============  ===========  ==================  ==================  ==========  ==========================================
+``clk``        ``clk``      1.111 ns            1.000 ns            10 ns       core clock of the slices and the top
+``clk_axi``    ``clk_axi``  2.222 ns            2.000 ns            10 ns       ``clk`` divided by two outside the block
+=============  ===========  ==================  ==================  ==========  ==========================================
 
 The rising edges of ``clk_axi`` coincide with every other rising edge of
 ``clk``, and the two clocks are timed as one synchronous system. The modes are
@@ -798,6 +799,127 @@ lies about 335 um from the inner edge of its strip (section 7.1). The placed
 top met setup with 69 ps of slack at SS with ideal clocks and placement
 parasitics (section 12).
 
+The budgets above are those of the 900 MHz grade. Section 5.6 gives the
+1.0 GHz grade's.
+
+5.6 Speed grades
+----------------
+
+The block is sold in two speed grades, built from one layout and signed off
+at both. Every other figure of this document holds at both grades.
+
+=========  ==============  ==============  ====================================
+Grade      ``clk``         ``clk_axi``     Sign-off levels
+=========  ==============  ==============  ====================================
+900 MHz    1.111 ns        2.222 ns        ``rdv_slice``, ``rdv_top``
+1.0 GHz    1.000 ns        2.000 ns        ``rdv_slice_1ghz``, ``rdv_top_1ghz``
+=========  ==============  ==============  ====================================
+
+The grade's periods and the slice's port budgets are set in one place,
+``constraints/grades.sdc``, which both levels' functional constraints read.
+The layout is synthesized and placed at 1.0 GHz. Function, cycle behaviour,
+the 9-cycle latency, outline, pins, the top's port budgets in ps, the cell
+list and the SLVT cap are the same at both grades.
+
+**Slice budgets at 1.0 GHz.** A slice path and its top path share
+1,000 - 35 = 965 ps. The budget ``B`` at a slice pin must lie between the
+top's part ``T`` and 965 ps less the slice's part ``S``. Both parts were
+measured on the release 1.0 layout at 1.0 GHz (run R23): ``S = 965 - B -
+s_slice`` from the slice's own slack ``s_slice`` at any budget ``B``, and
+``T = 965 - S - s_top`` from the top's slack through the same pin on the
+slice view, worst over the eight slices. The figures are from the layout
+tool's timer at SS (``scripts/path_classes.tcl`` with ``CLASS_SET=ports``).
+
+==========================  ==========  ==========  ==========  ==========  =================
+Slice pins                  ``T``       ``S``       Margin      Budget      Slice keeps
+==========================  ==========  ==========  ==========  ==========  =================
+``evt_*``                   557 ps      222 ps      186 ps      670 ps      295 ps
+``cfg_*``                   608 ps      157 ps      200 ps      670 ps      295 ps
+``rtx_grant``               347 ps      370 ps      248 ps      530 ps      435 ps
+``rst_n``                   470 ps      349 ps      146 ps      530 ps      435 ps
+``scan_en``, ``scan_in*``   766 ps      164 ps      35 ps       740 ps      225 ps
+``sts_*``                   570 ps      195 ps      200 ps      670 ps      295 ps
+``rtx_req/valid/data``      615 ps      184 ps      166 ps      670 ps      295 ps
+``bubble``                  536 ps      166 ps      264 ps      670 ps      295 ps
+``init_done``               433 ps      237 ps      294 ps      670 ps      295 ps
+``sweep_done``              241 ps      174 ps      551 ps      670 ps      295 ps
+``scan_out*``               771 ps      174 ps      19 ps       760 ps      205 ps
+==========================  ==========  ==========  ==========  ==========  =================
+
+Each class takes one budget near the middle of the range that all its pins
+allow, in steps of 10 ps. With the 900 MHz budgets kept, ``rtx_grant``
+missed by 45.5 ps, ``rst_n`` by 27.8 ps and ``init_done`` by 10.4 ps at
+sign-off, while the top held +276, +142 and +320 ps through the same pins.
+The scan ports' ranges are narrow, because their other ends are the top's
+scan ports with their 500 ps budget. On them the budget leaves the slice
+room for the two hold buffers that its 22 ps hold margin puts on
+``scan_in`` to ``SI``, and the top's part is held to 740 ps, 26 ps under its
+release 1.0 figure. On the layout of run R26 the top's part is 756 ps, over
+that budget by 16 ps, and the slice's part 184 ps, under it by 41 ps; the
+top's sign-off on the slice view and flat timing cover the sum (+24.7 ps at
+the top).
+
+**Gap by path class.** The table gives each class's worst setup slack at
+SS at 1.0 GHz, on the release 1.0 layout (run R23) and on the layout of the
+grade (run R26), from ``scripts/path_classes.tcl``. The slice's classes
+are timed alone at the 1.0 GHz budgets above, and the top's on the slice
+view. The timer takes clock reconvergence credit.
+
+===========================  ==========  ==========  ==============================================
+Class                        R23         R26         What moves it
+===========================  ==========  ==========  ==============================================
+slice merge registers        -59.6 ps    +74.5 ps    depth and skew of the merge loop; see below
+SRAM address and write data  -25.7 ps    +142.0 ps   fan-out of ``m_id`` to four macros' pins
+SRAM read                    +182.9 ps   +260.9 ps   macro read time (typical view, 10% derate)
+slice clock-gate enables     -21.9 ps    +72.8 ps    write-buffer gates behind ``m_id``
+scanner and write buffer     -1.4 ps     +69.0 ps    ``rtx_grant`` into the release logic
+slice inputs ``evt_``,       +72.7 ps    +96.4 ps    budget; ``evt_valid`` to the ingress gate
+``cfg_``
+slice inputs ``rtx_grant``,  +65.2 ps    +72.8 ps    budget; release logic
+``rst_n``
+slice scan inputs            +61.3 ps    +40.6 ps    budget; hold buffers on ``scan_in``
+slice outputs                +57.6 ps    +109.9 ps   budget; ``init_done`` clock to pin
+slice scan outputs           +30.6 ps    +89.3 ps    budget
+distributor fan-out          +185.7 ps   +249.6 ps   400 um runs to the far column
+configuration                +200.1 ps   +227.0 ps   broadcast from the register block
+grant and reset to slices    +146.3 ps   +243.5 ps   core synchronizer's broadcast
+scan ports to slices         +34.9 ps    +24.7 ps    top scan port budget (500 ps) and 400 um
+gather and egress            +165.7 ps   +249.9 ps   spine OR chain into the egress
+east ports                   +6.7 ps     +72.8 ps    ``rtx_ready`` into the skid and grant logic
+west port                    +91.9 ps    +121.8 ps   gated ``evt_ready``
+AXI                          +357.3 ps   +487.1 ps   ``clk_axi`` at 2.0 ns, budget 1,000 ps
+counters                     +120.9 ps   +152.6 ps   32-bit increments
+top clock-gate enables       +53.2 ps    +103.4 ps   counter and egress port gates
+reset bound                  +371.8 ps   +566.9 ps   ``rst_n`` net (section 6.5)
+===========================  ==========  ==========  ==============================================
+
+Scan enable is held by case analysis in ``func`` and is timed in ``shift``
+at 10 ns, with more than 6 ns to spare at both grades. Flat timing at
+1.0 GHz read -59.8 ps on the release 1.0 layout (1,192 failing endpoints,
+all in the merge, SRAM address, write-buffer and write-buffer gate classes)
+and +35.6 ps on the
+layout of run R26.
+
+The merge loop closed without a change to the RTL. On the release 1.0 layout
+its worst path at 1.0 GHz ran from ``r_use_read`` through a 64-load select
+buffer and 27 more cells to ``m_code[0]``, and the loop's launch clock
+arrived 27 ps after its capture clock. Synthesis at the 1.0 GHz clock maps
+the loop again: the path from ``r_use_read`` is no longer the worst, and the
+worst path into ``m_code[0]`` runs from ``m_record[32]`` through 20 cells,
+with launch and capture clocks 30 ps apart. Repair then aims 40 ps past
+the clock. It sized cells and moved some to LVT (1,591 LVT cells against
+1,430), and the SLVT share of the slice's cells stays at 3.5% (3.3% in
+release 1.0), far under the 32% cap (section 11): the SLVT lever, about
+0.6 of the RVT delay, is left unused. The merge logic's placement was left
+to the placer, and no useful skew is used.
+
+**Minimum period of the slice view.** The slice's Liberty view has no clock
+reconvergence credit, so its minimum period at SS is the loop's delay
+without it: 1,059.6 ps on release 1.0 and 931.1 ps on the layout of the
+grade. The slice is closed with at least 15 ps of its own slack at
+1,000 ps, and ``make check-min-period`` checks the view's minimum period
+against each grade's clock before the top's sign-off.
+
 6. Resets
 =========
 
@@ -894,6 +1016,64 @@ The west port's buffer pushes on the ungated ready flop. An event taken
 internally after the gate has fallen was never accepted at the port, and the
 logic reset flushes it two edges later. ``evt_ready`` does not depend on
 ``rst_axi_n``.
+
+6.5 Synchronizer placement and the reset net
+--------------------------------------------
+
+``rst_n`` enters at the north-west corner, 1.9 um from the die's west edge,
+and ``rst_axi_n`` with the AXI pins at the north-east. The pins stay there
+at both grades. The placer sets each synchronizer by its loads, and the
+layout of run R26 has them as below.
+
+===================  =====================================  ===================================================
+Synchronizer         Place                                  Why there
+===================  =====================================  ===================================================
+``u_core_reset``     spine, beside the east strip,          ``rst_logic_n`` is every slice's ``rst_n`` pin,
+                     x = 446 to 449 um, y = 106.1 to        on the spine edges, and the strips' synchronous
+                     106.7 um
+                                                            reset; ``rst_gate_n`` gates ``evt_ready`` in the
+                                                            west strip and ``sts_valid`` and ``rtx_valid`` in
+                                                            the east one
+``u_axi_reset``      east strip, north-east corner,         beside the AXI slave and the AXI pins, which it
+                     x = 463 um, y = 191 to 200 um          resets; the AND of ``rst_axi_n`` and ``rst_n``
+                                                            stands beside it
+===================  =====================================  ===================================================
+
+The core synchronizer's broadcast keeps +243.5 ps at 1.0 GHz to the
+farthest slice's ``rst_n`` pin (section 5.6), so it is not moved toward the
+reset pin: that would lengthen the broadcast, timed to the next edge, to
+shorten an input path that is only bounded by one period.
+
+The ``rst_n`` net is planned in the layout before any repair
+(``flow/reset_net.tcl``). Its trunk runs from the pin down the west strip
+to the spine's centre line (y = 101.5 um), along the spine to the core
+synchronizer, and a branch leaves the last trunk repeater through the east
+strip north to the AND gate of the AXI synchronizer. Repeaters are
+BUFx6f RVT buffers at equal steps of at most 112 um, the repeated stage of
+section 5.5, placed by query of the pin, the slices and the synchronizers:
+four on the 550 um trunk and two on the 235 um branch, held dont_touch so
+that repair leaves them. No repeater is SLVT, since the path is bounded by
+one period, 1,000 ps at 1.0 GHz, with over 500 ps to spare; repair sizes
+the AND gate ahead of the AXI synchronizer, which is SLVT in run R26. The
+router has no per-net layer range, so the layers are its own: the spine
+run lies mostly on M4 and M6, with some M2, and the strip runs on M7, and
+each repeated stage of about 110 um takes 67 to 79 ps, near section 5.5's
+79 ps.
+
+==========================  ==================================  =====================
+Layout                      ``rst_n`` to the farthest flop      At SS
+==========================  ==================================  =====================
+release 1.0                 30 repair buffers, most of them     626 ps
+                            SLVT
+grade netlist, unplanned    17 repair buffers, 16 of them       526 ps
+                            SLVT
+grade netlist, planned      6 planned BUFx6f RVT repeaters      446 ps
+(run R26)
+==========================  ==================================  =====================
+
+The bound is a ``set_max_delay`` of one ``clk`` period from the port,
+without clock latency, in the top's functional constraints, so it tightens
+from 1,111 to 1,000 ps at 1.0 GHz.
 
 7. Floorplan
 ============
@@ -1202,4 +1382,10 @@ Point  Subject and what would settle it                                        S
 3      The forward from buffer entry 0 is neither reached nor excluded on      4.7
        the fixed scanner. Settled by a slice run that reaches it, or by a
        proof on a tighter cut.
+4      At 1.0 GHz the top's part of the paths into the slices' ``scan_in``     5.6
+       pins is 756 ps against a 740 ps budget, and the slice's part 184 ps
+       against 225 ps. The sum meets the clock, which the top's sign-off
+       and flat timing check, but the budget is not kept on the top's side.
+       Settled by a top whose scan-input path from the north-west pins to
+       the far slice is repeated for it, or by budgets derived again.
 =====  ======================================================================  ========

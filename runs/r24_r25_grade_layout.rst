@@ -69,6 +69,32 @@ SS (``report_checks -from rst_n``) on the same netlist:
                    494.3 ps to u_axi_reset.u_gate_stage2/SETN, slack +518.2 ps against 1,000 ps
 
 Release 1.0's top (run R22) reached the same pin through 30 repair buffers,
-most of them SLVT, in 626 ps. The routed DEF puts the planned nets' wire
-on M2 (241 um), M7 (193 um), M4 (186 um), M6 (71 um), M5 (14 um) and M3
-(8 um).
+most of them SLVT, in 626 ps. The routed DEF of try d puts the planned
+nets' wire on M2 (241 um), M7 (193 um), M4 (186 um), M6 (71 um), M5
+(14 um) and M3 (8 um).
+
+Try e, the outline (commit ``5d7250e``). The slice of try c was 101.088 um
+wide: the outline followed the 54% target, and the 1.0 GHz netlist is
+smaller (4,739.9 um2 with macros at the floorplan, against 4,759.4 um2).
+That moved every slice pin and the top's floorplan, which a drop-in may
+not, so the slice's outline is now fixed at release 1.0's 101.520 x
+94.500 um, and ``make check-dropin`` compares both levels' outlines and
+pin shapes with release 1.0's. A first start of run R26 was stopped for it
+after the slice's 900 MHz pass. On the fixed outline:
+
+==========================  ==========  ==========  =============================
+Level and grade             Setup       Hold        Other
+==========================  ==========  ==========  =============================
+slice, 1.0 GHz              +44.3 ps    +14.2 ps    view minimum period 931.1 ps
+slice, 900 MHz              +70.8 ps    +14.2 ps
+top, 1.0 GHz                +18.9 ps    +12.6 ps    ``rst_n`` 446.1 ps at SS
+top, 900 MHz                +129.9 ps   +12.6 ps
+flat, 1.0 GHz               +35.6 ps    +6.4 ps     ``make flat-timing-1ghz``
+flat, 900 MHz               +146.6 ps   +6.4 ps
+==========================  ==========  ==========  =============================
+
+The planned nets' wire then lies on M4 (289 um), M7 (188 um), M6
+(114 um), M2 (108 um), M5 (11 um) and M3 (10 um). SLVT cells are 3.5% of
+the slice's logic cells and 10.3% of the top's. Flat hold is the top's
+input ports into the ingress registers, whose clock arrives 30 ps after the
+mean over every register that flat timing references the port budgets to.
