@@ -21,8 +21,11 @@ retransmit requests leave on the east edge. The clocks, resets, scan ports
 and the AXI4-Lite register port are on the north edge, and the south edge
 has no pins.
 
-These notes describe release 1.0 of the block, commit ``c26dacd``,
-signed off at both levels by its release run R22. Every figure names the run that
+These notes describe release 1.1 of the block, commit ``180eee0``, whose
+layout is signed off at both grades and both levels. Its figures are from
+run R26, the whole sign-off of the same layout bytes, and its release run
+is R27. Release 1.0, commit ``c26dacd`` (run R22), had the same outline
+and pins at 900 MHz. Every figure names the run that
 measured it, and the runs are recorded in ``runs/``. Section 10 lists what is
 known and left open.
 
@@ -56,12 +59,14 @@ File                            Source                                        Co
 ``LEVEL.v``                     routed netlist, without supply pins           --           flat timing, scan shift simulation
 ``LEVEL_SS.spef``, ``_TT``,     the level's single extraction                 one RC       flat timing
 ``_FF``                                                                       corner
-``LEVEL.func.sdc``,             functional and scan shift constraints         --           sign-off timing
+``LEVEL.func.sdc``,             functional and scan shift constraints         --           sign-off timing at both grades
 ``LEVEL.shift.sdc``
+``grades.sdc``                  each grade's periods and slice budgets,       --           sign-off timing at both grades
+                                sourced by ``LEVEL.func.sdc`` (section 9)
 ``restricted_view.py``,         set-up of the approved-cell view of the kit   --           netlist cell checks
 ``approved_cells.txt``
-``signoff/``                    each level's sign-off report and the          --           compared with the build when copied
-                                project checks' summary
+``signoff/``                    each level's sign-off report at each grade    --           compared with the build when copied
+                                and the project checks' summary
 ==============================  ============================================  ===========  ==========================================
 
 The abstracts and models are written from the final stage database of each
@@ -105,8 +110,8 @@ Each clock pin carries the level's clock tree as its clock tree path, so
 a chip-level tree can balance the block from its insertion delay.
 
 The top's ports fall into the groups below in its SS and FF models, as
-``make check-views`` classified them on the layout of release 1.0 (commit
-``acb0349`` onward).
+``make check-views`` classified them on the layout of release 1.1 (run
+R26's layout), at both grades alike.
 
 ===========================  =====  ====================================================================
 Group                        Ports  Ports and arcs
@@ -130,10 +135,10 @@ run, with ideal clocks and no output load, are given below.
 Level          Corner  Setup  Hold   Clock to      Latest output                       Earliest output
                                      output
 =============  ======  =====  =====  ============  ==================================  ==================================
-``rdv_top``    SS      115    112    266           717.8 ps, ``scan_out[18]``          124.6 ps, ``axi_rdata[26]``
-``rdv_top``    FF      115    112    266           373.5 ps, ``scan_out[18]``          59.3 ps, ``axi_rdata[26]``
-``rdv_slice``  SS      79     79     160           191.4 ps, ``init_done``             118.6 ps, ``scan_out[1]``
-``rdv_slice``  FF      79     79     160           97.9 ps, ``init_done``              61.5 ps, ``bubble``
+``rdv_top``    SS      115    112    266           677.2 ps, ``scan_out[18]``          124.8 ps, ``axi_rdata[16]``
+``rdv_top``    FF      115    112    266           356.1 ps, ``scan_out[18]``          59.4 ps, ``axi_rdata[16]``
+``rdv_slice``  SS      79     79     160           132.8 ps, ``sts_valid``             85.6 ps, ``scan_out[0]``
+``rdv_slice``  FF      79     79     160           63.3 ps, ``sts_valid``              47.2 ps, ``scan_out[0]``
 =============  ======  =====  =====  ============  ==================================  ==================================
 
 Each output has two clock-to-output groups in its model, one for early and
@@ -142,7 +147,7 @@ one for late times, so it counts twice among the clock-to-output arcs.
 2.4 Integration checks
 ----------------------
 
-``make check-views`` runs the checks below on ``build/views`` in about 15
+``make check-views`` runs the checks below on ``build/views`` in about 30
 seconds, and writes its logs and port tables to ``build/check_views``.
 Each check fails on a missing or unreadable file.
 
@@ -165,9 +170,10 @@ LEF on GDS                  every LEF pin shape must lie on a pin shape of the s
                             and the LEF outline must equal the GDS outline, by the kit's layer map
 ==========================  ===============================================================================
 
-The timing checks run on both levels at SS and FF. The TT models are
-written by the same rule, but are not checked. On the layout of release
-1.0 every check passed (CI of commit ``c26dacd``). The LEF-on-GDS check compared 365 pin
+The timing checks run on both levels at SS and FF, under each grade's
+constraints. The TT models are written by the same rule, but are not
+checked. On the layout of release 1.1 every check passed (``make
+check-views`` in the build of run R26). The LEF-on-GDS check compared 365 pin
 shapes of the top (125 on M4, 150 on M5, 90 on M9) and 207 of the slice
 (163 on M5, 44 on M6).
 
@@ -195,12 +201,14 @@ Copy                 Damage                                                 Refu
 2.6 Sign-off reports
 --------------------
 
-``make views`` copies each level's ``report.json`` and the project checks'
-``summary.txt`` from ``build/signoff`` into ``build/views/signoff`` and
-compares the files that each report judged with the build. ``make views
-RELEASE=1`` fails unless both reports are present, have passed, and judged
-exactly the files handed off. ``make release`` builds the views this way
-after the sign-off of both levels in release mode, so the release's views
+``make views`` copies the ``report.json`` of each level at each grade
+(``rdv_slice``, ``rdv_top``, ``rdv_slice_1ghz``, ``rdv_top_1ghz``) and the
+project checks' ``summary.txt`` from ``build/signoff`` into
+``build/views/signoff`` and compares the files that each report judged
+with the build. ``make views RELEASE=1`` fails unless all four reports are
+present, have passed, and judged exactly the files handed off. ``make
+release`` builds the views this way after the sign-off of both grades at
+both levels in release mode, so the release's views
 carry the reports that passed them (section 10 and ``runs/``).
 
 2.7 Caveats
@@ -261,7 +269,8 @@ edges as below. Each group is spread evenly over the free tracks of its
 span. Buses run from bit 0 upward, so bit 0 lies at the south end of a west
 or east group and at the west end of a north group. The spans were read
 from the routed DEF of commit ``acb0349`` (run R22) with
-``scripts/pin_groups.py``.
+``scripts/pin_groups.py``. Release 1.1 keeps every pin shape, as ``make
+check-dropin`` checks against the records in ``doc/pins``.
 
 =====================  =====  ====================  ==================================================  ====
 Edge                   Layer  Span (um)             Order                                               Pins
@@ -335,27 +344,26 @@ at SS and FF, each with a 5% derate on cells and nets.
 -------------------
 
 The mean insertion delay from each clock pin to the top's port registers
-is given below, as the sign-off's clocks check measured it in the release
-run R22.
+is given below, as the sign-off's clocks check measured it in run R26.
+The tree does not depend on the grade.
 
 ======  ==============  ==================  ==========================
 Corner  ``clk`` (ps)    ``clk_axi`` (ps)    ``clk_axi`` after ``clk``
 ======  ==============  ==================  ==========================
-SS      328.6           325.1               -3.5 ps
-TT      244.4           242.4               -2.0 ps
-FF      196.9           194.4               -2.5 ps
+SS      332.8           332.8               +0.0 ps
+TT      247.0           247.1               +0.1 ps
+FF      198.9           196.7               -2.1 ps
 ======  ==============  ==================  ==========================
 
-In the same run the clock skew was 15.6 ps, the skew of the port registers
-5.7 ps on ``clk`` and 5.0 ps on ``clk_axi``, and the clock slew 19.0 ps.
+In the same run the clock skew was 12.3 ps and the clock slew 18.7 ps.
 The tree balances the top's registers to the slices' registers, using the
-slice's internal tree from its Liberty (a mean of 141.2 ps at SS and
-80.7 ps at FF, run R22). ``clk_axi`` is delayed at its root by a chain of
+slice's internal tree from its Liberty (a mean of 147.3 ps at SS and
+84.5 ps at FF, run R26). ``clk_axi`` is delayed at its root by a chain of
 buffers to meet ``clk`` at the east strip, where the two domains exchange
 data. At the registers that cross between the domains (241 on ``clk``
-and 64 on ``clk_axi``), ``clk_axi`` arrives 0.0 ps after ``clk`` at SS and
-2.8 ps before it at FF (``make check-clock-balance``, run R22, limit
-10 ps).
+and 64 on ``clk_axi``), ``clk_axi`` arrives 6.4 ps after ``clk`` at SS and
+0.0 ps before it at FF (``make check-clock-balance``, run R26, at both
+grades, limit 10 ps).
 
 The port budgets of section 6 are referenced to a register at the mean
 arrival, not to the clock pin. The chip's clock tree must allow for the
@@ -500,18 +508,24 @@ and 65 for VSS, as listed in the top's sign-off configuration. The chip's
 bump plan must give the block at least these bumps at these places, or
 the drop below must be measured again.
 
-The static drop measured in the release run R22 is given below, at the
-workload's power (160.0 mW at TT for the block, 19.73 mW for a slice).
+At 1.0 GHz the sign-off scales the macros' power to 3.34 and 1.34 mW.
+The static drop measured in run R26 is given below, at the workload's
+power (159.95 mW at TT for the block and 19.73 mW for a slice at 900 MHz,
+177.45 mW and 21.89 mW at 1.0 GHz).
 
-=========  ================  =================  ======  ==================================
-Level      VDD               VSS                Share   Worst place
-=========  ================  =================  ======  ==================================
-rdv_slice  0.110% (0.77 mV)  0.109% (0.77 mV)   1%      at metadata bank 1
-rdv_top    1.58% (11.1 mV)   1.55% (10.8 mV)    2%      VDD over ``u_slice2``, VSS over
-                                                        ``u_slice7``
-=========  ================  =================  ======  ==================================
+==============  ================  =================  ======  ==================================
+Level           VDD               VSS                Share   Worst place
+==============  ================  =================  ======  ==================================
+rdv_slice       0.111% (0.77 mV)  0.109% (0.77 mV)   1%      at metadata bank 1
+rdv_top         1.58% (11.1 mV)   1.55% (10.8 mV)    2%      VDD over ``u_slice2``, VSS over
+                                                             ``u_slice7``
+rdv_slice_1ghz  0.123% (0.86 mV)  0.121% (0.85 mV)   1%      at metadata bank 1
+rdv_top_1ghz    1.75% (12.3 mV)   1.72% (12.0 mV)    2%      VDD over ``u_slice2``, VSS over
+                                                             ``u_slice7``
+==============  ================  =================  ======  ==================================
 
-The sum, 1.69%, lies within the 3% limit. The fakeram macros have no
+The sums, 1.69% at 900 MHz and 1.88% at 1.0 GHz, lie within the 3%
+limit. The fakeram macros have no
 layout, so their own grid and drop are not part of these figures.
 
 8. Test
@@ -599,7 +613,7 @@ README.
 10. Open items
 ==============
 
-Nothing fails in the sign-off of either level (release run R22). The items below
+Nothing fails in the sign-off of either level at either grade (run R26). The items below
 are known and left as they are.
 
 ==============================  ==================================================================
@@ -614,8 +628,12 @@ SRAM timing                     Rests on typical-only views with a 10% derate, s
 Extraction corners              One set of RC rules serves SS, TT and FF.
 Capture mode                    Not timed, so no capture speed has been established (section 8).
 Flat port budgets               Timed flat, the port budgets are referenced to the mean arrival
-                                over all registers, slices included, and setup reads +51.2 ps
-                                against +126.3 ps on the slice views (run R22).
+                                over all registers, slices included, 30 ps ahead of the ingress
+                                registers' clock at FF, so flat hold reads +6.4 ps on the west
+                                inputs against +12.6 ps on the slice views (run R26).
+Scan budget at 1.0 GHz          The top's part of the paths into the slices' ``scan_in`` pins
+                                is 756 ps against its 740 ps budget; the sum meets the clock
+                                (specification, section 14).
 TT timing models                Written by the same rule as SS and FF, but not read by ``make
                                 check-views``.
 Bump plan                       The IR figures of section 7.2 hold for the bump places given
