@@ -44,6 +44,7 @@ R23   both        c26dacd    timing         -44.2     --        +7.2       --   
 R24   rdv_slice   07909e2    timing         +39.3     0         +16.6      0         --     1.0 GHz; view min period 930.9 ps
 R25   rdv_top     07909e2    timing         +20.2     0         +16.8      0         --     1.0 GHz; rst_n planned, 494 ps
 R26   both        5d7250e    sign-off       +18.9     0         +12.6      --        0      PASS at both grades, both levels
+R27   both        180eee0    release        +18.9     0         +12.6      --        0      release 1.1, PASS, both grades
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
