@@ -34,6 +34,7 @@ $(STAMP_DIR)/%.sha256: % .FORCE
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco1.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff
