@@ -23,3 +23,84 @@ $(ECO1_RTL): $(ECO1_DIR)/rtl/applied
 
 .PHONY: eco1-rtl
 eco1-rtl: $(ECO1_DIR)/rtl/applied
+
+# ----------------------------------------------------------------------------
+# Functional patch of the clock-gate enables
+# ----------------------------------------------------------------------------
+# The patched RTL is synthesized by the top's frozen script (tools/), and
+# eco_patch.py takes the enable cones from that netlist into the routed top.
+ECO1_TOP    := $(ECO1_DIR)/rdv_top
+ECO1_TARGET := u_counters.g_word[[]*[]].u_*_gate.u_icg/ENA
+
+$(ECO1_TOP)/patch.lst: $(ECO1_TOP)/synth/synth.v build/rdv_top/final.odb build/rdv_slice/rdv_slice_SS.lib $(VIEW) \
+                       $(call stamp,eco/eco_patch.py)
+	$(PYTHON) eco/eco_patch.py --liberty 'build/view/lib/SS/*.lib' build/rdv_slice/rdv_slice_SS.lib \
+	    --base build/rdv_top/final.v --base-def build/rdv_top/final.def --new $< \
+	    --target '$(ECO1_TARGET)' --out $(ECO1_TOP)/patch.json > $(ECO1_TOP)/patch.txt
+	cat $(ECO1_TOP)/patch.txt
+
+# ----------------------------------------------------------------------------
+# ECO stage on the routed top
+# ----------------------------------------------------------------------------
+$(ECO1_TOP)/final.odb: $(ECO1_TOP)/patch.lst build/rdv_top/final.odb build/rdv_top/final.spef \
+                       $(call stamp,eco/eco1_route.tcl flow/report.tcl $(LAYOUT_COMMON))
+	DESIGN=rdv_top BUILD_DIR=$(ECO1_TOP) ECO_BASE_ODB=build/rdv_top/final.odb ECO_BASE_SPEF=build/rdv_top/final.spef \
+	    ECO_PATCH=$< $(PNR_PIN) $(PNR) $(PNR_FLAGS) eco/eco1_route.tcl > $(ECO1_TOP)/eco1_route.log 2>&1 || \
+	    { tail -n 30 $(ECO1_TOP)/eco1_route.log; exit 1; }
+	@grep -E '^(before|after) |^fill cells|^nets routed|^repair' $(ECO1_TOP)/eco1_route.log
+
+$(ECO1_TOP)/final.def $(ECO1_TOP)/final.v $(ECO1_TOP)/final.spef: $(ECO1_TOP)/final.odb
+	@test -f $@
+
+$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def build/rdv_slice/final.gds build/rdv_slice/rdv_slice.lef \
+                       $(call stamp,scripts/gds_merge.py)
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --lef-list $(VIEW_LEF_LIST) --lef build/rdv_slice/rdv_slice.lef \
+	    --platform $(FLOW_HOME)/platforms/asap7 $(addprefix --gds ,$(CELL_GDS)) --gds build/rdv_slice/final.gds \
+	    --out $@ > $(ECO1_TOP)/gds.log 2>&1 || \
+	    { tail -n 30 $(ECO1_TOP)/gds.log; exit 1; }
+
+# Views of the ECO top, one session a corner, as the release's top
+$(ECO1_TOP)/rdv_top_%.lib: $(ECO1_TOP)/final.odb $(ECO1_TOP)/final.spef build/rdv_slice/rdv_slice_%.lib \
+                           $(call stamp,flow/abstract.tcl constraints/rdv_top.func.sdc constraints/grades.sdc)
+	DESIGN=rdv_top BUILD_DIR=$(ECO1_TOP) TIMING_CORNER=$* ABSTRACT_STAGE=final $(PNR_PIN) $(PNR) $(PNR_FLAGS) \
+	    flow/abstract.tcl > $(ECO1_TOP)/abstract_$*.log 2>&1 || { tail -n 30 $(ECO1_TOP)/abstract_$*.log; exit 1; }
+
+$(ECO1_TOP)/rdv_top.lef: $(ECO1_TOP)/rdv_top_SS.lib
+	@test -f $@
+
+.PHONY: eco1-patch eco1-route eco1-gds eco1-views
+eco1-patch: $(ECO1_TOP)/patch.lst
+eco1-route: $(ECO1_TOP)/final.odb
+eco1-gds: $(ECO1_TOP)/final.gds
+eco1-views: $(ECO1_TOP)/rdv_top.lef $(ECO1_TOP)/rdv_top_SS.lib $(ECO1_TOP)/rdv_top_TT.lib $(ECO1_TOP)/rdv_top_FF.lib
+
+# Setup and hold of the counters' clock-gate enables before and after the
+# ECO, at each grade
+ECO1_ENABLES := $(ECO1_TOP)/reports/enables.txt
+$(ECO1_ENABLES): $(ECO1_TOP)/final.odb build/rdv_top/final.odb $(call stamp,eco/eco1_enables.tcl)
+	@mkdir -p $(@D); : > $@.tmp
+	for grade in $(GRADES); do \
+	    for level in build/rdv_top $(ECO1_TOP); do \
+	        DESIGN=rdv_top GRADE=$$grade ENABLES_ODB=$$level/final.odb ENABLES_SPEF=$$level/final.spef \
+	        ENABLES_LABEL=$$level $(PNR_PIN) $(PNR) -threads 2 -no_splash -exit eco/eco1_enables.tcl \
+	            > $(@D)/enables_$$grade.log 2>&1 || { tail -n 20 $(@D)/enables_$$grade.log; exit 1; }; \
+	        grep '^enables' $(@D)/enables_$$grade.log >> $@.tmp || exit 1; \
+	    done; \
+	done
+	mv $@.tmp $@; cat $@
+
+.PHONY: eco1-enables
+eco1-enables: $(ECO1_ENABLES)
+
+# ----------------------------------------------------------------------------
+# Sign-off settings
+# ----------------------------------------------------------------------------
+# The ECO top shares the released top's implementation settings but not its
+# files, so its configurations include this copy without the [files] table.
+ECO1_IMPL := signoff/rdv_top_eco1.impl.toml
+.PHONY: eco1-impl check-eco1-impl
+eco1-impl:
+	$(PYTHON) eco/impl_without_files.py signoff/rdv_top.impl.toml > $(ECO1_IMPL)
+
+check-eco1-impl:
+	$(PYTHON) eco/impl_without_files.py signoff/rdv_top.impl.toml | diff - $(ECO1_IMPL)
