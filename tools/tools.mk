@@ -65,6 +65,7 @@ synth: synth-slice synth-top
 
 include tools/equiv.mk
 include tools/scan.mk
+include tools/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis of the ECO's patched RTL
