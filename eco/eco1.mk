@@ -104,3 +104,71 @@ eco1-impl:
 
 check-eco1-impl:
 	$(PYTHON) eco/impl_without_files.py signoff/rdv_top.impl.toml | diff - $(ECO1_IMPL)
+
+# ----------------------------------------------------------------------------
+# Project checks of the ECO top
+# ----------------------------------------------------------------------------
+# The release's checks, on the ECO's routed top with the routed slices
+.PHONY: eco1-checks $(addprefix eco1-flat-timing-,$(GRADES)) eco1-scan-check-routed eco1-check-cells \
+        eco1-check-hold $(addprefix eco1-check-clock-balance-,$(GRADES)) eco1-check-dropin \
+        eco1-check-floorplan eco1-reset-xcheck eco1-latency
+eco1-checks: $(addprefix eco1-flat-timing-,$(GRADES)) eco1-scan-check-routed eco1-check-cells eco1-check-hold \
+             $(addprefix eco1-check-clock-balance-,$(GRADES)) eco1-check-dropin eco1-check-floorplan \
+             eco1-reset-xcheck eco1-latency
+
+$(addprefix eco1-flat-timing-,$(GRADES)): eco1-flat-timing-%: $(ECO1_TOP)/final.odb build/rdv_slice/final.odb $(VIEW)
+	GRADE=$* FLAT_DIR=$(ECO1_DIR)/flat/$* TOP_NETLIST=$(ECO1_TOP)/final.v TOP_SPEF=$(ECO1_TOP)/final.spef \
+	    PNR="$(PNR)" scripts/flat_timing
+
+eco1-scan-check-routed: build/rdv_slice/final.odb $(ECO1_TOP)/final.odb
+	SLICE_NETLIST=build/rdv_slice/final.v TOP_NETLIST=$(ECO1_TOP)/final.v WORK_DIR=$(ECO1_DIR)/scan_routed \
+	    SIM_SCAN=$(SCAN_SIM) SIM_THREADS=$(SCAN_THREADS) scripts/scan_shift_check
+
+eco1-check-cells: $(ECO1_TOP)/synth/synth.v $(ECO1_TOP)/final.def
+	@status=0; for file in $^; do scripts/check_cells --macro rdv_slice $$file || status=1; done; exit $$status
+
+eco1-check-hold: $(ECO1_TOP)/final.odb
+	PNR="$(PNR_PIN) $(PNR)" scripts/check_hold_buffers rdv_top $<
+
+$(addprefix eco1-check-clock-balance-,$(GRADES)): eco1-check-clock-balance-%: $(ECO1_TOP)/final.odb
+	GRADE=$* PNR="$(PNR_PIN) $(PNR)" scripts/check_clock_balance $<
+
+eco1-check-dropin: $(ECO1_TOP)/final.def
+	$(PYTHON) scripts/pin_table.py check --def $< --table doc/pins/rdv_top_release_1.0.txt
+
+eco1-check-floorplan: $(ECO1_TOP)/final.def
+	OPENROAD="$(OPENROAD)" scripts/check_floorplan rdv_top $<
+
+eco1-reset-xcheck: $(ECO1_DIR)/rtl/applied
+	RTL_DIR=$(ECO1_DIR)/rtl WORK_DIR=$(ECO1_DIR)/reset_xcheck scripts/reset_xcheck
+
+eco1-latency: $(ECO1_DIR)/rtl/applied
+	RTL_DIR=$(ECO1_DIR)/rtl WORK_DIR=$(ECO1_DIR)/latency scripts/check_latency
+
+# Release 1.1's layout, rebuilt by make from its own files, is the ECO's start
+.PHONY: check-eco1-base
+check-eco1-base: build/rdv_slice/final.gds build/rdv_top/final.gds
+	grep -v '^#' eco/release_1.1.sha256 | sha256sum --check --strict -
+
+# ----------------------------------------------------------------------------
+# Function of the ECO design
+# ----------------------------------------------------------------------------
+.PHONY: bench-rdv_top_eco1 mutants-rdv_top_eco1
+bench-rdv_top_eco1: $(ECO1_DIR)/rtl/applied $(VIEW)
+	$(SIGNOFF) run signoff/rdv_top_eco1.toml --only lock,design,bench --out build/signoff/rdv_top_eco1.bench
+
+mutants-rdv_top_eco1: $(ECO1_DIR)/rtl/applied $(VIEW)
+	$(SIGNOFF) run signoff/rdv_top_eco1.toml --only lock,design,bench,mutants --out build/signoff/rdv_top_eco1.mutants
+
+# Picture of the new cells (first colour) and the counters' clock gates
+doc/images/rdv_top_eco1_cells.png: $(ECO1_TOP)/final.def $(call stamp,eco/eco1_picture.tcl)
+	DESIGN=rdv_top BUILD_DIR=$(ECO1_TOP) PICTURE_FILE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_splash eco/eco1_picture.tcl > $(ECO1_TOP)/picture.log 2>&1 || \
+	    { tail -n 20 $(ECO1_TOP)/picture.log; exit 1; }
+
+# The routed ECO netlist gives every counter clock-gate enable exactly the
+# function that synthesis of the patched RTL gives it.
+.PHONY: check-eco1-function
+check-eco1-function: $(ECO1_TOP)/final.odb $(ECO1_TOP)/synth/synth.v build/rdv_slice/rdv_slice_SS.lib
+	$(PYTHON) eco/eco_patch.py --liberty 'build/view/lib/SS/*.lib' build/rdv_slice/rdv_slice_SS.lib \
+	    --new $(ECO1_TOP)/synth/synth.v --target '$(ECO1_TARGET)' --verify $(ECO1_TOP)/final.v

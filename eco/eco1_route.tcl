@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
     dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
-# Patch lines: target PIN, net NAME, cell new|reuse NAME MASTER PINS, rewire INSTANCE PIN NET
+# Patch lines: target PIN, net NAME, cell new|buffer NAME MASTER PINS, rewire INSTANCE PIN NET
 set patch_targets {}
 set patch_nets    {}
 set patch_cells   {}
@@ -62,7 +62,7 @@ proc enable_slack {label} {
     set hold  [tcl::mathfunc::min {*}[lmap pin $targets {get_property $pin slack_min}]]
     puts [format "%-8s enables: setup %.1f ps at %s, hold %.1f ps at %s" $label $setup $setup_corner $hold $hold_corner]
     report_checks -through $targets -path_delay max -corner $setup_corner -group_path_count 10 \
-        -endpoint_path_count 1 -digits 1 > $report_dir/eco1_${label}_setup.rpt
+        -endpoint_path_count 1 -digits 1 -fields {slew cap fanout} > $report_dir/eco1_${label}_setup.rpt
     report_checks -through $targets -path_delay min -corner $hold_corner -group_path_count 10 \
         -endpoint_path_count 1 -digits 1 > $report_dir/eco1_${label}_hold.rpt
 }
@@ -71,6 +71,10 @@ enable_slack before
 # ----------------------------------------------------------------------------
 # Netlist edits
 # ----------------------------------------------------------------------------
+# The global router follows every edit from here on.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+global_route -start_incremental
+
 # Every net whose pins change is routed again; the rest keep their wires.
 set touched [dict create]
 proc touch {net} {
@@ -92,20 +96,15 @@ foreach name $patch_nets {
     odb::dbNet_create $block $name
 }
 
-set new_cells {}
+set new_cells   {}
+set new_buffers {}
 foreach cell $patch_cells {
     lassign $cell kind name master_name pins
-    if {$kind eq "reuse"} {
-        set inst [$block findInst $name]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-                touch [$iterm getNet]
-                $iterm disconnect
-            }
-        }
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    if {$kind eq "buffer"} {
+        lappend new_buffers $inst
     } else {
-        set master [[ord::get_db] findMaster $master_name]
-        set inst [odb::dbInst_create $block $master $name]
         lappend new_cells $inst
     }
     dict for {pin net_name} $pins {
@@ -138,7 +137,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Each new cell takes the free run of sites nearest the mean of the placed
 # pins on its nets, in the order of the patch, which has every cell after
-# its inputs' drivers.  Sites under fill count as free; no other cell moves.
+# its inputs' drivers.  Sites under fill count as free; no start cell moves.
 proc pin_centre {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -147,21 +146,36 @@ proc pin_centre {iterm} {
 set rows [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] {}]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 set row_height [dbu $row_height]
 set site_step  [dbu $site_width]
 set row_offset [expr {[lindex [dict keys $rows] 0] % $row_height}]
+set taken      [dict create]
+
+proc row_of {y} {
+    global row_height row_offset
+    return [expr {$y - (($y - $row_offset) % $row_height)}]
+}
 
 proc occupy {x1 y1 x2 y2} {
-    global rows row_height row_offset
-    for {set y [expr {$y1 - (($y1 - $row_offset) % $row_height)}]} {$y < $y2} {incr y $row_height} {
+    global rows row_height taken
+    for {set y [row_of $y1]} {$y < $y2} {incr y $row_height} {
         if {[dict exists $rows $y]} {
-            set taken [lindex [dict get $rows $y] 3]
-            lappend taken [list $x1 $x2]
-            dict set rows $y [lreplace [dict get $rows $y] 3 3 $taken]
+            dict lappend taken $y [list $x1 $x2]
         }
     }
+}
+
+proc release {x1 y} {
+    global taken
+    set kept {}
+    foreach interval [dict get $taken $y] {
+        if {[lindex $interval 0] != $x1} {
+            lappend kept $interval
+        }
+    }
+    dict set taken $y $kept
 }
 
 foreach inst [$block getInsts] {
@@ -173,11 +187,12 @@ foreach inst [$block getInsts] {
 
 # Free run of a row nearest x for a cell of the given width, or ""
 proc nearest_run {y x width} {
-    global rows site_step
-    lassign [dict get $rows $y] row_x1 row_x2 orient taken
+    global rows taken site_step
+    lassign [dict get $rows $y] row_x1 row_x2 orient
+    set intervals [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
     set best ""
     set edge $row_x1
-    foreach interval [concat [lsort -integer -index 0 $taken] [list [list $row_x2 $row_x2]]] {
+    foreach interval [concat [lsort -integer -index 0 $intervals] [list [list $row_x2 $row_x2]]] {
         lassign $interval from to
         if {$from - $edge >= $width} {
             set place [expr {min(max($x - $width / 2, $edge), $from - $width)}]
@@ -197,9 +212,8 @@ proc nearest_run {y x width} {
     return $best
 }
 
-set search_rows 20
-set new_places {}
-foreach inst $new_cells {
+proc place_near_pins {inst} {
+    global block rows row_height
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -221,7 +235,8 @@ foreach inst $new_cells {
     set width [[$inst getMaster] getWidth]
 
     set best ""
-    set home [expr {$y - (($y - $row_offset) % $row_height)}]
+    set search_rows 20
+    set home [row_of $y]
     for {set step 0} {$step <= $search_rows} {incr step} {
         foreach row_y [list [expr {$home - $step * $row_height}] [expr {$home + $step * $row_height}]] {
             if {![dict exists $rows $row_y]} {
@@ -246,116 +261,177 @@ foreach inst $new_cells {
     $inst setLocation $place $row_y
     $inst setPlacementStatus PLACED
     occupy $place $row_y [expr {$place + $width}] [expr {$row_y + $row_height}]
-    lappend new_places [list $place $row_y [expr {$place + $width}] [expr {$row_y + $row_height}]]
     puts [format "placed %-16s %-22s at %8.3f %8.3f, %5.2f um from its aim" [$inst getName] \
               [[$inst getMaster] getName] [microns $place] [microns $row_y] [microns $cost]]
 }
 
-# Fill under the new cells is taken out; the rest of each gap is filled again.
-set removed_fill 0
+# Buffers of the base nets' new loads go last, among their loads.
+foreach inst $new_cells {
+    place_near_pins $inst
+}
+foreach inst $new_buffers {
+    place_near_pins $inst
+}
+set new_cells [concat $new_cells $new_buffers]
+
+# ----------------------------------------------------------------------------
+# Fill, routing and extraction
+# ----------------------------------------------------------------------------
+# Fill under the given cells is taken out and the rest of each gap filled
+# again; no start cell may have moved.
+proc settle {insts} {
+    global block start_places fill_cells
+    set places [lmap inst $insts {
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![fill_cell $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach place $places {
+            lassign $place x1 y1 x2 y2
+            if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_places $name] && ![fill_cell $inst]} {
+            lassign [dict get $start_places $name] x y orient
+            if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y
+                || [$inst getOrient] ne $orient} {
+                puts "moved: $name"
+                incr moved
+            }
+        }
+    }
+    if {$moved > 0} {
+        error "$moved start cells moved"
+    }
+
+    set before [llength [$block getInsts]]
+    filler_placement -prefix ECO1_FILL_ $fill_cells
+    global_connect
+    check_placement -verbose
+    puts "fill cells taken out: $removed, put back: [expr {[llength [$block getInsts]] - $before}]"
+}
+
+# The changed nets lose their wires and are routed again; the others keep theirs.
+proc route_changed {} {
+    global block touched report_dir route_end_iter min_signal_layer max_signal_layer
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "nets routed again: [dict size $touched]"
+
+    detailed_route -output_drc $report_dir/eco1_route_drc.rpt -droute_end_iter $route_end_iter \
+        -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+    check_antennas -report_file $report_dir/eco1_antennas.rpt
+
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted] > 0} {
+        error "[llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
+    }
+}
+
+proc extract {} {
+    global build_dir rc_rules repair_corners
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $build_dir/final.spef
+    foreach corner $repair_corners {
+        read_spef -corner $corner $build_dir/final.spef
+    }
+}
+
+settle $new_cells
+route_changed
+extract
+enable_slack routed
+
+# ----------------------------------------------------------------------------
+# Timing repair of the new cells
+# ----------------------------------------------------------------------------
+# Every start cell is held, so repair may size the new cells and buffer the
+# nets that they drive or load, on extracted parasitics.  Cells that it adds
+# or resizes are placed by the same search, and their nets routed again.
+set frozen_cells [get_cells [dict keys $start_places]]
+set masters [dict create]
+foreach inst $new_cells {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set touched [dict create]
+global_route -start_incremental
+# Repair runs only where a check fails, because even a repair with nothing
+# to do strips the wires of the nets that it looked at.  The session is at
+# the implementation grade, 1.0 GHz, whose setup is the tighter; hold does
+# not depend on the grade.
+set_dont_touch $frozen_cells
+if {[worst_slack -max -corner $setup_corner] < 0} {
+    repair_timing -setup -setup_margin 0
+}
+if {[worst_slack -min -corner $hold_corner] < 0} {
+    repair_timing -hold -hold_margin 0
+}
+unset_dont_touch $frozen_cells
+
+set repaired {}
 foreach inst [$block getInsts] {
-    if {![fill_cell $inst]} {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] || [string match ECO1_FILL_* $name]} {
         continue
     }
-    set box [$inst getBBox]
-    foreach place $new_places {
-        lassign $place x1 y1 x2 y2
-        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-            odb::dbInst_destroy $inst
-            incr removed_fill
-            break
-        }
+    if {![dict exists $masters $name]} {
+        lappend repaired $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lassign [$inst getLocation] x y
+        release $x $y
+        lappend repaired $inst
     }
 }
-puts "fill cells taken out: $removed_fill"
-
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_places $name]} {
-        lassign [dict get $start_places $name] x y orient
-        if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y || [$inst getOrient] ne $orient} {
-            puts "moved: $name"
-            incr moved
-        }
+foreach inst $repaired {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+    place_near_pins $inst
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        touch $net
     }
 }
-if {$moved > 0} {
-    error "$moved start cells moved"
+puts "repair of the new cells: [llength $repaired] cells added or resized, [dict size $touched] nets to route"
+if {[llength $repaired] > 0} {
+    settle $repaired
+}
+if {[dict size $touched] > 0} {
+    route_changed
+    extract
+} else {
+    global_route -end_incremental
 }
 
-filler_placement -prefix ECO1_FILL_ $fill_cells
-global_connect
-check_placement -verbose
-
-set added_fill 0
-foreach inst [$block getInsts] {
-    if {[string match ECO1_FILL_* [$inst getName]]} {
-        incr added_fill
-    }
-}
-puts "fill cells put back: $added_fill"
-
-# ----------------------------------------------------------------------------
-# Routing of the changed nets
-# ----------------------------------------------------------------------------
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-global_route -start_incremental
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-puts "nets routed again: [dict size $touched]"
-
-set drc_report $report_dir/eco1_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iter \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
-check_antennas -report_file $report_dir/eco1_antennas.rpt
-
-# ----------------------------------------------------------------------------
-# Extraction and timing of the new cells
-# ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/final.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/final.spef
-}
 enable_slack after
-
-
-# Repair may touch the new cells only, and finds nothing to do where they
-# meet timing; a change here would need another round of routing.
-set patch_names [dict create]
-foreach cell $patch_cells {
-    dict set patch_names [lindex $cell 1] 1
-}
-set frozen_cells {}
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    if {![dict exists $patch_names [$inst getName]]} {
-        lappend frozen_cells [$inst getName]
-    }
-}
-set frozen_cells [get_cells $frozen_cells]
-set_dont_touch $frozen_cells
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_touch $frozen_cells
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        incr changed
-    }
-}
-puts "repair of the new cells: $changed cells changed"
-if {$changed > 0} {
-    error "repair changed $changed cells after routing"
-}
 
 report_stage eco1
 save_stage final

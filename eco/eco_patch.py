@@ -6,18 +6,16 @@
 
 The targets are cell input pins (here the counters' clock-gate enables).
 Each target's fan-in cone is read from the new netlist down to register
-outputs, ports and macro pins, whose names both netlists share.  Every net
-of that cone is matched by simulation signature against the routed
-netlist's nets; a matched net is reused, and only the gates whose function
-the routed netlist lacks are copied.  The result is a JSON patch that the
-layout stage applies.
+outputs, ports and macro pins, whose names both netlists share.  A net of
+that cone whose exact function a base net already has is taken from the
+base; only the gates whose function the base lacks are copied.  The patch
+is written as JSON and as plain lines for the layout stage.
 """
 
 import argparse
 import fnmatch
 import glob
 import json
-import random
 import re
 import sys
 
@@ -60,11 +58,11 @@ def group_body(text, brace):
 
 def compile_function(expression):
     # The kit's functions use only !, *, &, +, ^, parentheses and 0 or 1
-    symbols = {"!": "~", "*": "&", "&": "&", "+": "|", "^": "^", "(": "(", ")": ")", "0": "0", "1": "MASK"}
+    symbols = {"!": "~", "*": "&", "&": "&", "+": "|", "^": "^", "(": "(", ")": ")", "0": "ZERO", "1": "ONE"}
     out = []
     for token in re.findall(r"[A-Za-z_][\w\[\]]*|[()!*&+^]|[01]", expression):
         out.append(symbols.get(token, "v[%r]" % token))
-    return eval("lambda v, MASK: (%s) & MASK" % " ".join(out))
+    return eval("lambda v, ONE, ZERO: %s" % " ".join(out))
 
 
 # ----------------------------------------------------------------------------
@@ -257,59 +255,86 @@ class Design:
 
 
 # ----------------------------------------------------------------------------
-# Signatures
+# Functions
 # ----------------------------------------------------------------------------
-class Simulator:
-    """Bit-parallel simulation with a bias per register bus and column.
+class Functions:
+    """Exact functions of nets as reduced ordered decision diagrams.
 
-    Uniform random words almost never make a 16-bit AND true, so each
-    column draws one probability for every bus (a leaf name without its
-    bit index), and the bus's bits follow it.
+    Equal functions get the same node, so a net of the new netlist is
+    matched with a base net only where the two are equal for every value
+    of the registers and ports that they read.
     """
 
-    BIASES = (0.5, 0.5, 0.03, 0.97, 0.0, 1.0)
-
-    def __init__(self, seed, width=1024):
-        self.random = random.Random(seed)
-        self.width = width
-        self.mask = (1 << width) - 1
-        self.leaf_values = {}
-        self.bus_bias = {}
+    def __init__(self, keys):
+        self.order = {key: index for index, key in enumerate(sorted(keys, key=leaf_order))}
+        self.nodes = [(len(self.order), 0, 0), (len(self.order), 1, 1)]
+        self.unique = {}
+        self.cache = {}
         self.compiled = {}
+
+    def node(self, level, low, high):
+        if low == high:
+            return low
+        key = (level, low, high)
+        if key not in self.unique:
+            self.unique[key] = len(self.nodes)
+            self.nodes.append(key)
+        return self.unique[key]
 
     def leaf(self, key):
         if key == "const:0":
             return 0
         if key == "const:1":
-            return self.mask
-        if key not in self.leaf_values:
-            bus = re.sub(r"\[\d+\]", "", key)
-            if bus not in self.bus_bias:
-                self.bus_bias[bus] = [self.random.choice(self.BIASES) for _ in range(self.width)]
-            value = 0
-            for column, bias in enumerate(self.bus_bias[bus]):
-                if self.random.random() < bias:
-                    value |= 1 << column
-            self.leaf_values[key] = value
-        return self.leaf_values[key]
+            return 1
+        if key not in self.order:
+            raise KeyError("leaf %s is outside the ordered set" % key)
+        return self.node(self.order[key], 0, 1)
+
+    def ite(self, f, g, h):
+        if f == 1:
+            return g
+        if f == 0:
+            return h
+        if g == h:
+            return g
+        if g == 1 and h == 0:
+            return f
+        key = (f, g, h)
+        if key in self.cache:
+            return self.cache[key]
+        level = min(self.nodes[f][0], self.nodes[g][0], self.nodes[h][0])
+        low = self.ite(*(self.cofactor(x, level, 0) for x in (f, g, h)))
+        high = self.ite(*(self.cofactor(x, level, 1) for x in (f, g, h)))
+        result = self.node(level, low, high)
+        self.cache[key] = result
+        return result
+
+    def cofactor(self, f, level, value):
+        node_level, low, high = self.nodes[f]
+        if node_level != level:
+            return f
+        return high if value else low
 
     def function(self, master, pin, cells):
         if (master, pin) not in self.compiled:
             self.compiled[(master, pin)] = compile_function(cells[master]["functions"][pin])
         return self.compiled[(master, pin)]
 
-    def evaluate(self, design, nets):
-        """Signature of every combinational net in the cones of the given nets."""
-        values = {}
-        order = []
-        seen = set()
+    def gate(self, master, pin, cells, inputs):
+        wrapped = {name: Term(self, value) for name, value in inputs.items()}
+        result = self.function(master, pin, cells)(wrapped, Term(self, 1), Term(self, 0))
+        return result.node
+
+    def evaluate(self, design, nets, known=None):
+        """Function of every combinational net in the cones of the given nets."""
+        values = dict(known or {})
+        order, seen = [], set()
         for net in nets:
             for instance in design.cone(net):
                 if instance not in seen:
                     seen.add(instance)
                     order.append(instance)
-        order = topological(design, order)
-        for instance in order:
+        for instance in topological(design, order):
             data = design.netlist["instances"][instance]
             cell = design.cells[data["master"]]
             inputs = {}
@@ -319,13 +344,37 @@ class Simulator:
                     inputs[pin] = values[net] if net in values else self.leaf(design.leaf_key(net))
             for pin in cell["functions"]:
                 if pin in data["pins"]:
-                    function = self.function(data["master"], pin, design.cells)
-                    values[design.resolve(data["pins"][pin])] = function(inputs, self.mask)
-        for net in nets:
-            net = design.resolve(net)
-            if net not in values:
-                values[net] = self.leaf(design.leaf_key(net))
+                    values[design.resolve(data["pins"][pin])] = self.gate(data["master"], pin, design.cells, inputs)
         return values
+
+
+class Term:
+    """A node with the operators that the compiled Liberty functions use."""
+
+    def __init__(self, functions, node):
+        self.functions = functions
+        self.node = node
+
+    def __and__(self, other):
+        return Term(self.functions, self.functions.ite(self.node, other.node, 0))
+
+    def __or__(self, other):
+        return Term(self.functions, self.functions.ite(self.node, 1, other.node))
+
+    def __xor__(self, other):
+        negated = self.functions.ite(other.node, 0, 1)
+        return Term(self.functions, self.functions.ite(self.node, negated, other.node))
+
+    def __invert__(self):
+        return Term(self.functions, self.functions.ite(self.node, 0, 1))
+
+
+def leaf_order(key):
+    # Bits of one bus together and in order, so that wide ANDs and carries stay small
+    match = re.match(r"(.*?)\[(\d+)\](.*)$", key)
+    if match:
+        return (match.group(1) + match.group(3), int(match.group(2)))
+    return (key, -1)
 
 
 def topological(design, instances):
@@ -364,27 +413,38 @@ def cell_family(master):
     return re.sub(r"x[\dp]+(f|DC)?_ASAP7_75t_(R|L|SL)$", "", master)
 
 
-def make_patch(base, new, targets, seeds, places):
+def make_patch(base, new, targets, places, buffer_master, buffer_loads):
     """Cells and connections that give each target pin the new netlist's function."""
-    simulators = [Simulator(seed) for seed in seeds]
     target_nets = [new.resolve(new.netlist["instances"][inst]["pins"][pin]) for inst, pin in targets]
-    new_values = [sim.evaluate(new, target_nets) for sim in simulators]
 
-    # Every combinational net of the base that reads the same registers
+    # Base nets that read the same registers: the cones of every input of
+    # the registers and clock gates beside the targets
+    region = {inst.split("[")[0] for inst, _ in targets}
     base_roots = set()
-    region = {inst.split(".")[0] for inst, _ in targets}
     for instance, data in base.netlist["instances"].items():
         cell = base.cells.get(data["master"])
-        if cell and cell["sequential"] and instance.split(".")[0] in region:
+        if cell and cell["sequential"] and instance.split("[")[0] in region:
             for pin, direction in cell["pins"].items():
                 if direction == "input" and pin in data["pins"]:
-                    base_roots.add(data["pins"][pin])
-    base_values = [sim.evaluate(base, sorted(base_roots)) for sim in simulators]
-    by_signature = {}
-    for net in base_values[0]:
-        key = tuple(values[net] for values in base_values)
-        by_signature.setdefault(key, []).append(net)
+                    base_roots.add(base.resolve(data["pins"][pin]))
+    base_roots = sorted(base_roots)
 
+    keys = set()
+    for design, roots in ((new, target_nets), (base, base_roots)):
+        for net in roots:
+            cone = design.cone(net)
+            leaves = design.leaves(cone) if cone else {design.resolve(net)}
+            keys.update(design.leaf_key(leaf) for leaf in leaves)
+    functions = Functions(keys)
+    new_values = functions.evaluate(new, target_nets)
+    base_values = functions.evaluate(base, base_roots)
+    by_function = {}
+    for net, node in base_values.items():
+        by_function.setdefault(node, []).append(net)
+    for key in keys:
+        if key.startswith("pin:") or key.startswith("port:"):
+            net = base_leaf(base, key)
+            by_function.setdefault(functions.leaf(key), []).append(net)
     new_depth, base_depth = {}, {}
 
     def source_place(net):
@@ -392,14 +452,14 @@ def make_patch(base, new, targets, seeds, places):
         return places.get(instance or "port:" + pin)
 
     def existing(net, anchor):
-        key = tuple(values[net] if net in values else sim.leaf(new.leaf_key(net))
-                    for values, sim in zip(new_values, simulators))
+        key = new_values[net] if net in new_values else functions.leaf(new.leaf_key(net))
         # A net of equal function is reused only where it has no more gate
         # levels than the new netlist gives it: an adder's ripple carry has
         # the function of a wide AND but twice its depth.  Of those left,
-        # a buffered copy near the clock gate serves before a far source.
+        # the copy nearest the source of a buffer tree serves first, since a
+        # far leaf of the tree arrives late, and then the nearest one.
         limit = depth(new, net, new_depth)
-        candidates = [name for name in by_signature.get(key, []) if depth(base, name, base_depth) <= limit]
+        candidates = [name for name in by_function.get(key, []) if depth(base, name, base_depth) <= limit]
         if not candidates:
             return None
 
@@ -409,7 +469,8 @@ def make_patch(base, new, targets, seeds, places):
                 return float("inf")
             return abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
 
-        return min(candidates, key=lambda name: (depth(base, name, base_depth), distance(name), name))
+        return min(candidates, key=lambda name: (depth(base, name, base_depth), buffers_from_source(base, name),
+                                                 distance(name), name))
 
     mapping, cells, nets = {}, [], []
 
@@ -444,6 +505,46 @@ def make_patch(base, new, targets, seeds, places):
         anchor = places[instance]
         rewires.append({"instance": instance, "pin": pin, "net": realize(net, anchor),
                         "old_net": base.resolve(base.netlist["instances"][instance]["pins"][pin])})
+    # A base net that takes several new loads gets a buffer of its own for
+    # them, so that its present loads keep their timing.
+    new_loads = {}
+    for cell in cells:
+        for pin, net in cell["pins"].items():
+            if new.cells[cell["master"]]["pins"][pin] == "input" and net not in nets and not net.startswith("1'b"):
+                new_loads.setdefault(net, []).append((cell, pin))
+    for net, loads in sorted(new_loads.items()):
+        if len(loads) < buffer_loads:
+            continue
+        name = "eco1_net_%d" % len(nets)
+        nets.append(name)
+        for cell, pin in loads:
+            cell["pins"][pin] = name
+        cells.insert(0, {"source": "buffer", "master": buffer_master, "pins": {"A": net, "Y": name},
+                         "buffer": True})
+
+    # The patched netlist must give every target its new function exactly
+    patched = {}
+
+    def function_of(net):
+        if net in patched:
+            return patched[net]
+        if net in base_values:
+            return base_values[net]
+        if net.startswith("1'b"):
+            return functions.leaf("const:" + net[-1])
+        instance, pin = base.driver.get(net, ("", net))
+        key = "port:" + pin if instance == "" else "pin:%s/%s" % (instance, pin)
+        return functions.leaf(key)
+
+    for cell in cells:
+        inputs = {pin: function_of(net) for pin, net in cell["pins"].items()
+                  if new.cells[cell["master"]]["pins"][pin] == "input"}
+        for pin, net in cell["pins"].items():
+            if new.cells[cell["master"]]["pins"][pin] == "output":
+                patched[net] = functions.gate(cell["master"], pin, new.cells, inputs)
+    for (instance, pin), net, rewire in zip(targets, target_nets, rewires):
+        if function_of(rewire["net"]) != new_values[net]:
+            raise SystemExit("patch of %s/%s differs from the new netlist" % (instance, pin))
     return cells, nets, rewires
 
 
@@ -464,6 +565,19 @@ def depth(design, net, memo):
                 memo[design.resolve(data["pins"][pin])] = here
     memo.setdefault(net, 0)
     return memo[net]
+
+
+def buffers_from_source(design, net):
+    """Buffers between a net and the gate, register or port that sources it."""
+    count = 0
+    while net in design.driver and design.driver[net][0]:
+        instance = design.driver[net][0]
+        data = design.netlist["instances"][instance]
+        if not re.match(r"BUF", data["master"]):
+            break
+        net = design.resolve(data["pins"]["A"])
+        count += 1
+    return count
 
 
 def base_leaf(base, key):
@@ -512,36 +626,55 @@ def dead_cells(base, rewires, cells):
     return sorted(dead)
 
 
-def reuse_dead(base, cells, dead):
-    """Give new gates the places of dead gates of the same kind, nearest master first."""
-    free = {}
-    for instance in dead:
-        master = base.netlist["instances"][instance]["master"]
-        free.setdefault(cell_family(master), []).append((instance, master))
-    for cell in cells:
-        pool = free.get(cell_family(cell["master"]), [])
-        if not pool:
-            continue
-        pool.sort(key=lambda item: (item[1] != cell["master"], item[0]))
-        instance, master = pool.pop(0)
-        old_pins = set(base.cells[master]["pins"])
-        if set(cell["pins"]) - old_pins:
-            pool.insert(0, (instance, master))
-            continue
-        cell["reuse"] = instance
-        cell["master"] = master
-    return [instance for instance in dead if not any(cell.get("reuse") == instance for cell in cells)]
+def verify(design, new, patterns):
+    """Compare the function at each target pin of a netlist with the new netlist's."""
+    pairs = []
+    for target in patterns:
+        pattern, pin = target.rsplit("/", 1)
+        matched = sorted(name for name in new.netlist["instances"] if fnmatch.fnmatchcase(name, pattern))
+        if not matched:
+            print("FAIL  no instance matches %s" % pattern)
+            return 1
+        for instance in matched:
+            if instance not in design.netlist["instances"]:
+                print("FAIL  %s is missing" % instance)
+                return 1
+            pairs.append((instance, pin,
+                          design.resolve(design.netlist["instances"][instance]["pins"][pin]),
+                          new.resolve(new.netlist["instances"][instance]["pins"][pin])))
+    keys = set()
+    for side, index in ((design, 2), (new, 3)):
+        for pair in pairs:
+            cone = side.cone(pair[index])
+            leaves = side.leaves(cone) if cone else {pair[index]}
+            keys.update(side.leaf_key(leaf) for leaf in leaves)
+    functions = Functions(keys)
+    ours = functions.evaluate(design, [pair[2] for pair in pairs])
+    theirs = functions.evaluate(new, [pair[3] for pair in pairs])
+    differ = 0
+    for instance, pin, net, new_net in pairs:
+        mine = ours[net] if net in ours else functions.leaf(design.leaf_key(net))
+        same = mine == (theirs[new_net] if new_net in theirs else functions.leaf(new.leaf_key(new_net)))
+        differ += not same
+        print("%-5s %s/%s" % ("same" if same else "DIFF", instance, pin))
+    print("%s  %d of %d target functions equal the new netlist's" % ("PASS" if differ == 0 else "FAIL",
+                                                                    len(pairs) - differ, len(pairs)))
+    return 1 if differ else 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--base", required=True, help="routed netlist")
-    parser.add_argument("--base-def", required=True, help="routed layout of the base netlist")
+    parser.add_argument("--verify", metavar="NETLIST",
+                        help="only compare each target's function in NETLIST with the new netlist's")
+    parser.add_argument("--base", help="routed netlist")
+    parser.add_argument("--base-def", help="routed layout of the base netlist")
     parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--target", action="append", required=True, help="INSTANCE_PATTERN/PIN")
     parser.add_argument("--prefix", default="eco1")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--buffer", default="BUFx4f_ASAP7_75t_R", help="buffer of a base net's new loads")
+    parser.add_argument("--buffer-loads", type=int, default=4, help="new loads that earn a buffer")
+    parser.add_argument("--out")
     args = parser.parse_args()
 
     liberty = []
@@ -551,8 +684,12 @@ def main():
             raise SystemExit("no Liberty matches %s" % pattern)
         liberty += found
     cells = read_liberty(liberty)
-    base = Design(read_netlist(args.base), cells)
     new = Design(read_netlist(args.new), cells)
+    if args.verify:
+        return verify(Design(read_netlist(args.verify), cells), new, args.target)
+    if not (args.base and args.base_def and args.out):
+        parser.error("--base, --base-def and --out are needed to write a patch")
+    base = Design(read_netlist(args.base), cells)
 
     targets = []
     for target in args.target:
@@ -566,18 +703,12 @@ def main():
             targets.append((instance, pin))
 
     places = read_def_places(args.base_def)
-    patch_cells, nets, rewires = make_patch(base, new, targets, seeds=(1, 2), places=places)
+    patch_cells, nets, rewires = make_patch(base, new, targets, places, args.buffer, args.buffer_loads)
     changed = [rewire for rewire in rewires if rewire["net"] != rewire["old_net"]]
     dead = dead_cells(base, changed, patch_cells)
-    left = reuse_dead(base, patch_cells, dead)
 
-    added = 0
     for index, cell in enumerate(patch_cells):
-        if "reuse" in cell:
-            cell["name"] = cell["reuse"]
-        else:
-            cell["name"] = "%s_cell_%d" % (args.prefix, added)
-            added += 1
+        cell["name"] = "%s_cell_%d" % (args.prefix, index)
     renamed = {net: "%s_net_%d" % (args.prefix, index) for index, net in enumerate(nets)}
     for cell in patch_cells:
         cell["pins"] = {pin: renamed.get(net, net) for pin, net in cell["pins"].items()}
@@ -592,9 +723,8 @@ def main():
         "unchanged_targets": len(rewires) - len(changed),
         "nets": [renamed[net] for net in nets],
         "cells": patch_cells,
-        "cells_added": added,
-        "cells_reused": len(patch_cells) - added,
-        "dead_left": left,
+        "cells_added": len(patch_cells),
+        "dead": dead,
     }
     with open(args.out, "w") as out:
         json.dump(patch, out, indent=1, sort_keys=True)
@@ -606,7 +736,7 @@ def main():
         for net in patch["nets"]:
             out.write("net %s\n" % net)
         for cell in patch_cells:
-            kind = "reuse" if "reuse" in cell else "new"
+            kind = "buffer" if cell.get("buffer") else "new"
             pins = " ".join("%s {%s}" % (pin, net) for pin, net in sorted(cell["pins"].items()))
             out.write("cell %s {%s} %s {%s}\n" % (kind, cell["name"], cell["master"], pins))
         for rewire in changed:
@@ -615,11 +745,11 @@ def main():
     for cell in patch_cells:
         kinds[cell["master"]] = kinds.get(cell["master"], 0) + 1
     print("targets %d, rewired %d" % (len(targets), len(changed)))
-    print("gates %d: added %d, on dead gates %d; new nets %d; dead gates left %d"
-          % (len(patch_cells), added, len(patch_cells) - added, len(nets), len(left)))
+    print("cells added %d, new nets %d, base gates left driving nothing %d"
+          % (len(patch_cells), len(nets), len(dead)))
     for master in sorted(kinds):
         print("  %-24s %3d" % (master, kinds[master]))
-    for instance in left:
+    for instance in dead:
         print("  dead %s %s" % (instance, base.netlist["instances"][instance]["master"]))
     return 0
 
