@@ -425,6 +425,21 @@ module rdv_eco1_tb;
     check_all();
   endtask
 
+  // Steps once from every value with a single zero bit, which drives each
+  // input of the low_full, high_full and at_top trees low on its own. One
+  // counter is enough because all five share one generate body in the RTL.
+  task automatic walk_zero(input int counter);
+    bit [31:0] start;
+
+    for (int k = 0; k < 32; k++) begin
+      start = TOP & ~(32'd1 << k);
+      preset(counter, start);
+      step(counter);
+      check_counter(counter, start + 32'd1);
+    end
+    check_all();
+  endtask
+
   // ==========================================================================
   // Clear in the cycle of a step
   // ==========================================================================
@@ -529,6 +544,7 @@ module rdv_eco1_tb;
 
     // Status word counters
     count_across(EVENTS);
+    walk_zero(EVENTS);
     clear_with_status(EVENTS, event_word(OP_CHUNK, ID_UNOPENED + 12'h0FF, 16'd0, 16'd1), CODE_NOT_OPEN);
 
     count_across(COMPLETIONS);
@@ -568,7 +584,7 @@ module rdv_eco1_tb;
     if (errors != 0) begin
       $fatal(1, "ECO1 FAIL: %0d errors", errors);
     end
-    $display("ECO1 PASS: 5 counters counted across both half wraps into saturation, 5 clears against a step, %0d reads, %0d cycles",
+    $display("ECO1 PASS: 5 counters counted across both half wraps into saturation, 32 walking zeros stepped, 5 clears against a step, %0d reads, %0d cycles",
              reads, cycle);
     $finish;
   end
