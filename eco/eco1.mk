@@ -172,3 +172,9 @@ doc/images/rdv_top_eco1_cells.png: $(ECO1_TOP)/final.def $(call stamp,eco/eco1_p
 check-eco1-function: $(ECO1_TOP)/final.odb $(ECO1_TOP)/synth/synth.v build/rdv_slice/rdv_slice_SS.lib
 	$(PYTHON) eco/eco_patch.py --liberty 'build/view/lib/SS/*.lib' build/rdv_slice/rdv_slice_SS.lib \
 	    --new $(ECO1_TOP)/synth/synth.v --target '$(ECO1_TARGET)' --verify $(ECO1_TOP)/final.v
+
+# Sites under fill within 5 um of the counters' clock gates in release 1.1
+.PHONY: eco1-free-sites
+eco1-free-sites: build/rdv_top/final.def
+	$(PYTHON) eco/free_sites.py --def $< --lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
+	    --near 'u_counters.g_word[[]*[]].u_*_gate.u_icg' --radius 5
