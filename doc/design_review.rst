@@ -397,9 +397,9 @@ below.
        whole sign-off of run R21 ran on it.
 
 A review of the 1.0 GHz grade's plan, after release 1.0, gave the cases
-G-1 to G-4, and a review of the release 1.0 layout gave R3-1. The grade's
-sign-off levels are ``rdv_slice_1ghz`` and ``rdv_top_1ghz`` (specification,
-section 5.6).
+G-1 to G-4, and a review of the release 1.0 layout gave R3-1. The review of
+release 1.1 gave R4-1 and R4-2, which stay open. The grade's sign-off levels
+are ``rdv_slice_1ghz`` and ``rdv_top_1ghz`` (specification, section 5.6).
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +471,84 @@ section 5.6).
      - Run R25 shows the path before (526 ps, 16 of 17 buffers SLVT) and
        after (446 ps on the layout of run R26, RVT repeaters); the top's
        sign-off of run R26 checks the bound at both grades.
+   * - R4-1
+     - At 1.0 GHz the top's part of the paths into the slices' ``scan_in``
+       pins is 756 ps against the slice's 740 ps budget, and the slice's
+       part is 184 ps against its 225 ps. The sum meets the clock, but the
+       budget is not kept on the top's side.
+     - minor
+     - None. The constraints of release 1.1 are frozen for the
+       saturating-counter ECO, so the budget stays as it is (specification,
+       section 14, point 4).
+     - The top's sign-off at 1.0 GHz, whose worst path is this one at
+       +18.9 ps, and flat timing at +35.6 ps (run R26).
+   * - R4-2
+     - The grade constraints (``constraints/grades.sdc``) cite the
+       specification, section 5.5, for the slice budgets of each grade,
+       which are derived in section 5.6.
+     - minor
+     - None. The constraints of release 1.1 are frozen for the
+       saturating-counter ECO, so the citation stays until they change.
+     - Not covered. No check reads the citation.
 
-2. Budgets confirmed
+2. Saturating-counter ECO
+=========================
+
+A review of the plan of the saturating-counter ECO, after release 1.1, gave
+the cases E-1 to E-3. The ECO, its tests and its sign-off configurations,
+``rdv_top_eco1`` and ``rdv_top_eco1_1ghz``, are described in the
+specification, section 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E-1
+     - The plan tested saturation in the sign-off bench by forcing each
+       counter's halves near the top value. The bench may not reach inside
+       the design and already has its twelve runs. In the netlists the
+       counter bits are flop cells whose forced value does not stay once
+       released, and the top's last scan chains are stitched only after
+       placement, so a scan preset cannot serve the RTL or the synthesized
+       netlist either. Every ECO sign-off would fail in the bench or in gate
+       simulation, or the test would never reach the top value.
+     - serious
+     - A formal proof on the patched ``rdv_counters``, seen to fail on the
+       unpatched RTL, and a directed simulation of the top's RTL outside
+       the bench. The equivalence and RTL checks of sign-off carry the
+       result to the ECO netlist, register by register (specification,
+       section 15.4).
+     - ``make eco1-proof``, ``make eco1-directed``, and the equiv and rtl
+       checks of ``rdv_top_eco1`` and ``rdv_top_eco1_1ghz`` (run R28).
+   * - E-2
+     - The plan had the ECO configurations include the top's limits
+       directly. With no locked limits file of the configuration's own
+       name, the lock check passes without looking for one, so nothing
+       held an ECO configuration to the released limits.
+     - serious
+     - Locked limits files ``rdv_top_eco1.limits.toml`` and
+       ``rdv_top_eco1_1ghz.limits.toml``, each including its grade's top
+       limits unchanged, so the lock check requires them. The ECO's own
+       targets on the frozen figures stay in its configuration
+       (specification, section 15.3).
+     - The lock check of both ECO configurations (run R28).
+   * - E-3
+     - One preset per counter near the top value cannot reach both edge
+       cases in a short run, because ``0xFFFEFFFF`` to ``0xFFFF0000`` and
+       ``0xFFFFFFFE`` to ``0xFFFFFFFF`` are 65,535 steps apart, and each
+       ``RESENDS`` or ``ABORTS`` step needs a timeout.
+     - minor
+     - Two presets per counter in the directed run, one below the low
+       half's wrap and one below the top value, and the proof for the
+       values between.
+     - ``make eco1-directed`` (run R28).
+
+3. Budgets confirmed
 ====================
 
 The first review also recomputed these figures and found them sound: the
@@ -484,3 +560,12 @@ at about 3% of cell area, the symmetric clock branches and the 19 scan
 chains. The cell counts of the plan were estimates, and the specification
 now gives the synthesized sizes (section 13) and a budget for each slice
 port (section 5.5).
+
+The review of the saturating-counter ECO worked the clock-gate enables of
+the specification, section 5.4, through the low half's wrap, ``0xFFFFFFFE``
+and ``0xFFFFFFFF``, a clear and a step together, reset, and a read at a
+step, and found them sound. It also confirmed that no register is added,
+that the feedback from the count through the clock gate forms no loop, and
+that the top's clock-gate enables, with +103.4 ps of setup slack at 1.0 GHz
+in run R26, had room for the deeper cones. The ECO stage left them at
++33.6 ps at 1.0 GHz (run R28).

@@ -29,6 +29,10 @@ and pins at 900 MHz. Every figure names the run that
 measured it, and the runs are recorded in ``runs/``. Section 10 lists what is
 known and left open.
 
+Release 1.2 is the slices of release 1.1 with a top changed by one
+functional ECO, in which the word counters saturate. Section 11 gives what
+it changes for software and for integration.
+
 2. Hand-off views
 =================
 
@@ -110,8 +114,8 @@ Each clock pin carries the level's clock tree as its clock tree path, so
 a chip-level tree can balance the block from its insertion delay.
 
 The top's ports fall into the groups below in its SS and FF models, as
-``make check-views`` classified them on the layout of release 1.1 (run
-R26's layout), at both grades alike.
+``make check-views`` classified them on the ECO top of release 1.2 (run
+R28's layout), at both grades alike, as it did on release 1.1.
 
 ===========================  =====  ====================================================================
 Group                        Ports  Ports and arcs
@@ -135,8 +139,8 @@ run, with ideal clocks and no output load, are given below.
 Level          Corner  Setup  Hold   Clock to      Latest output                       Earliest output
                                      output
 =============  ======  =====  =====  ============  ==================================  ==================================
-``rdv_top``    SS      115    112    266           677.2 ps, ``scan_out[18]``          124.8 ps, ``axi_rdata[16]``
-``rdv_top``    FF      115    112    266           356.1 ps, ``scan_out[18]``          59.4 ps, ``axi_rdata[16]``
+``rdv_top``    SS      115    112    266           677.9 ps, ``scan_out[18]``          125.0 ps, ``axi_rdata[16]``
+``rdv_top``    FF      115    112    266           356.5 ps, ``scan_out[18]``          59.5 ps, ``axi_rdata[16]``
 ``rdv_slice``  SS      79     79     160           132.8 ps, ``sts_valid``             85.6 ps, ``scan_out[0]``
 ``rdv_slice``  FF      79     79     160           63.3 ps, ``sts_valid``              47.2 ps, ``scan_out[0]``
 =============  ======  =====  =====  ============  ==================================  ==================================
@@ -202,7 +206,8 @@ Copy                 Damage                                                 Refu
 --------------------
 
 ``make views`` copies the ``report.json`` of each level at each grade
-(``rdv_slice``, ``rdv_top``, ``rdv_slice_1ghz``, ``rdv_top_1ghz``) and the
+(``rdv_slice``, ``rdv_top_eco1``, ``rdv_slice_1ghz``, ``rdv_top_eco1_1ghz``
+in release 1.2, whose top is the ECO top) and the
 project checks' ``summary.txt`` from ``build/signoff`` into
 ``build/views/signoff`` and compares the files that each report judged
 with the build. ``make views RELEASE=1`` fails unless all four reports are
@@ -633,9 +638,48 @@ Flat port budgets               Timed flat, the port budgets are referenced to t
                                 inputs against +12.6 ps on the slice views (run R26).
 Scan budget at 1.0 GHz          The top's part of the paths into the slices' ``scan_in`` pins
                                 is 756 ps against its 740 ps budget; the sum meets the clock
-                                (specification, section 14).
+                                (specification, section 14). Release 1.2 keeps the constraints
+                                and placement of release 1.1, and with them this item.
 TT timing models                Written by the same rule as SS and FF, but not read by ``make
                                 check-views``.
 Bump plan                       The IR figures of section 7.2 hold for the bump places given
                                 there. Another bump plan needs the drop measured again.
 ==============================  ==================================================================
+
+11. Release 1.2
+===============
+
+Release 1.2 is the slices of release 1.1 and the top of the
+saturating-counter ECO (specification, section 15). The ECO is made on
+release 1.1's routed top, and changes only the enables of the counters'
+clock gates.
+
+11.1 Software
+-------------
+
+The five word counters, ``EVENTS``, ``COMPLETIONS``, ``DROPS``, ``RESENDS``
+and ``ABORTS``, saturate at ``0xFFFFFFFF`` instead of wrapping to zero
+(interface specification, sections 7.1 and 7.2). A saturated counter holds
+that value until a counter clear (``CTRL`` bit 1) or ``rst_n``, and
+``rst_axi_n`` leaves it as it is. At one counted word a cycle a counter
+saturates after 2^32 cycles, 4.77 s at 900 MHz and 4.29 s at 1.0 GHz.
+
+A reading of ``0xFFFFFFFF`` therefore means at least that many words. A
+driver that took the difference between two polls modulo 2^32 must treat
+that reading as saturated, and clear the counters to count on. Words
+counted between the read and the clear, and a step in the clear's own
+cycle, are then lost from the count. Below ``0xFFFFFFFF`` the counters
+count as in release 1.1, and every other register is unchanged.
+
+11.2 Integration
+----------------
+
+Nothing changes for the integrator. The ports, the pin shapes, their edges
+and order, the outline, the bumps, the slice views and the constraints and
+port budgets of both grades are those of release 1.1. The top's own views
+are written from the ECO top. Its sign-off runs at both grades, in the
+configurations ``rdv_top_eco1`` (900 MHz) and ``rdv_top_eco1_1ghz``
+(1.0 GHz), under the released top's limits of each grade, and checks that
+its ports, pins, pin order, outline, placement and clock tree are those of
+release 1.1. The slices are release 1.1's, signed off again on the same
+bytes together with the ECO top.

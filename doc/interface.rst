@@ -427,6 +427,12 @@ and returns ``OKAY``.
 With ``CTRL`` bit 0 low the scanners stop where they are, and the sweep
 measurement restarts when they resume.
 
+The five word counters, ``EVENTS``, ``COMPLETIONS``, ``DROPS``, ``RESENDS``
+and ``ABORTS``, each step by one for every word that they count, at most
+once a cycle. They saturate at ``0xFFFFFFFF`` and never wrap to zero. A
+counter at ``0xFFFFFFFF`` holds that value until a counter clear (``CTRL``
+bit 1) or ``rst_n``. ``rst_axi_n`` does not change the counters.
+
 7.2 Ordering
 ------------
 
@@ -437,8 +443,14 @@ The outcomes where requests meet on one register are these.
 * A write is applied at the ``clk`` edge that follows its acceptance, and a
   read accepted at any later ``clk_axi`` edge returns the new value.
 * A counter read returns the count at the edge at which the read is
-  accepted, taken whole in one cycle, so no bit is torn. An event counted in
-  the cycle of a counter clear is lost from the count.
+  accepted, taken whole in one cycle, so no bit is torn.
+* A step adds one to a counter below ``0xFFFFFFFF``, for example
+  ``0x0000FFFF`` to ``0x00010000``, ``0xFFFEFFFF`` to ``0xFFFF0000`` and
+  ``0xFFFFFFFE`` to ``0xFFFFFFFF``. A step at ``0xFFFFFFFF`` is not counted,
+  and the counter keeps that value.
+* A counter clear sets every word counter to zero at the edge at which it
+  applies, whether saturated or not. A step in the cycle of the clear is
+  lost from the count.
 * A configuration change applies to every slice within 4 ``clk`` cycles of
   the write. An entry already in a pending list keeps the path search it
   started with.

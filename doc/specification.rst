@@ -740,9 +740,51 @@ inside the slice, so a change reaches every scanner decision within 4 ``clk``
 cycles.
 
 ``rdv_counters`` counts status codes at the east port register and request
-words at ``rtx_valid`` and ``rtx_ready`` of the port, in 32-bit wrapping
-counters. ``CTRL`` bit 1 clears them at the edge at which the write applies,
+words at ``rtx_valid`` and ``rtx_ready`` of the port, in 32-bit counters
+that saturate at ``0xFFFFFFFF`` (interface specification, sections 7.1 and
+7.2). ``CTRL`` bit 1 clears them at the edge at which the write applies,
 together with ``SWEEP_LAST``, ``SWEEP_MAX`` and any sweep result in flight.
+
+Each word counter is built from a low and a high 16-bit half, and each half
+is clocked through its own clock gate. A half's register only adds one, or
+clears to zero in a clear or reset, and its gate decides when it does
+either. The high half is clocked only when the low half wraps, which keeps
+the carry off the low half's adder. The gate enables are given below, where
+``step`` is the counter's step, ``clear`` is the counter clear and ``&low``
+and ``&high`` are true when that half holds all ones. Release 1.1 wrapped
+the count to zero, and the saturating enables come with the ECO of section
+15.
+
+=====  ======================================  ===============================================
+Half   Release 1.1                             Saturating
+=====  ======================================  ===============================================
+low    ``step | clear | ~rst_n``               ``(step & ~(&low & &high)) | clear | ~rst_n``
+high   ``(step & &low) | clear | ~rst_n``      ``(step & &low & ~&high) | clear | ~rst_n``
+=====  ======================================  ===============================================
+
+Below ``0xFFFFFFFF`` the two sets of enables are equal, and so is the cycle
+behaviour. At ``0xFFFFFFFF`` a step opens neither gate, while a clear or the
+reset opens both, so the count holds until one of them. A step in the cycle
+of a clear is lost, as before.
+
+Saturation changes the gate enables only, for these reasons:
+
+* The registers' next state (add one, clear to zero) is that of release
+  1.1. No register is added or removed, and the scan chains and the clock
+  tree keep their cells, places and sinks.
+* Holding a half's clock is the one place where both the hold and the step
+  of that half are decided, and the increment adders stay as they are.
+* An enable is combinational logic ahead of an existing gate. An all-layer
+  ECO can add it in free sites without moving a placed cell.
+
+The clock gate has no timing arc from its enable to its output, so the new
+path from the count back to the enable forms no combinational loop. The
+saturating enables read all 32 bits of their counter, so their cones are
+deeper than release 1.1's. The worst enable path starts at the counter
+clear, which arrives through a buffer tree from the AXI side. The ECO took
+the enables' worst setup slack at SS from +109.3 to +33.6 ps at 1.0 GHz and
+from +220.3 to +144.6 ps at 900 MHz, and their hold slack at FF from +42.2
+to +47.9 ps (run R28, from the routed and extracted databases).
 
 For each slice the counters measure the cycles between ``sweep_done``
 pulses, registered at the east end of the spine. The measurement follows the
@@ -1387,5 +1429,135 @@ Point  Subject and what would settle it                                        S
        against 225 ps. The sum meets the clock, which the top's sign-off
        and flat timing check, but the budget is not kept on the top's side.
        Settled by a top whose scan-input path from the north-west pins to
-       the far slice is repeated for it, or by budgets derived again.
+       the far slice is repeated for it, or by budgets derived again. The
+       ECO of section 15 keeps release 1.1's constraints and placement, so
+       the point stays open in release 1.2.
 =====  ======================================================================  ========
+
+15. Saturating-counter ECO
+==========================
+
+After release 1.1 the five word counters were changed to saturate at
+``0xFFFFFFFF`` instead of wrapping to zero (section 5.4). At 1.0 GHz and one
+event a cycle, ``EVENTS`` wrapped after 4.3 s, which is shorter than the
+driver's statistics poll, and a wrapped count reads as a small one. The
+change is the functional ECO ``eco1``, made on the released layout. The
+ports, pins, outline, slices and slice views, the limits and constraints of
+both grades, the cycle behaviour below the top value, the clear rule and
+the read rule (interface specification, section 7.2) are unchanged.
+
+15.1 Frozen design and patch
+----------------------------
+
+Release 1.1 (commit ``180eee0``) is the frozen design. Its RTL and scripts
+stay as they are, and ``make`` rebuilds its routed databases byte for byte.
+The change is held as a patch of ``rdv_counters`` (``eco/eco1.patch``) that
+alters the two gate enables of each counter and nothing else. ``make
+eco1-rtl`` applies it to a copy of the RTL in the build folder, and the
+build fails if the patch no longer applies.
+
+15.2 ECO stage
+--------------
+
+The ECO is one scripted stage, ``make eco1-route``, run on release 1.1's
+routed top database. Its logic comes from the synthesized netlist of the
+patched RTL, by the frozen synthesis script and settings. Each enable's
+fan-in cone is read from that netlist down to the registers and ports,
+whose names both netlists share. A net of the cone whose exact function a
+net of the routed top already has, compared as a decision diagram over
+those registers and ports, is taken from the routed top. A net of equal
+function is only taken where it has no more gate levels than the new
+netlist gives it, and of a buffer tree the copy nearest its source is
+taken, because a far leaf of the tree arrives late. Every other gate of
+the cone is copied. A base net that takes four or more new loads gets a
+buffer of its own for them, so that its present loads keep their timing.
+Before it writes the patch, the generator checks that every patched enable
+has exactly the new netlist's function, and ``make check-eco1-function``
+checks the same on the routed ECO netlist.
+
+Each new cell takes the free run of sites nearest the mean of the placed
+pins on its nets. No start cell is moved. The fill under the new cells is
+taken out, and the rest of each gap is filled again. Only the changed nets
+are routed again, and the top is extracted again. Repair of setup at SS
+and hold at FF then runs with every start cell held, so that it can size
+and buffer the new cells only. It runs where a check fails, at the
+implementation grade (1.0 GHz), whose setup is the tighter, and hold does
+not depend on the grade.
+
+In run R28 the stage added 72 cells: 70 gates copied from the patched
+netlist and 2 buffers. Eleven gates of release 1.1's enable cones now
+drive nothing. They stay in place, because the ECO removes no start cell.
+Within 5 um of the ten clock gates 12,544 sites lay under fill in release
+1.1 (``eco/free_sites.py``), so the ECO needed none of the logic's own
+sites.
+
+The slices are not touched. Release 1.2 is the slices of release 1.1 and
+the ECO top, and the slices are signed off again, on the same bytes, with
+the ECO top.
+
+15.3 Sign-off
+-------------
+
+The ECO top is signed off at both grades, in the configurations below. Each
+includes a locked limits file of its own name, which includes the released
+top's limits of its grade unchanged, so the lock check holds the
+configuration to them (design review, E-2).
+
+=======================  =========  ======================================
+Configuration            Grade      Limits
+=======================  =========  ======================================
+``rdv_top_eco1``         900 MHz    those of ``rdv_top``, unchanged
+``rdv_top_eco1_1ghz``    1.0 GHz    those of ``rdv_top_1ghz``, unchanged
+=======================  =========  ======================================
+
+Each configuration holds a frozen-design table whose start is release
+1.1's routed top. It keeps the ports, pins, pin order, outline, placement
+and clock tree. The logic is left out of the table, because the ECO changes
+it. The ECO's own targets on the frozen check's figures, such as the cells
+added and moved, are set in the configuration and not in the locked files.
+The equivalence check compares the final netlist with the synthesized
+netlist of the patched RTL, and the RTL check compares it with the patched
+RTL, both register by register.
+
+15.4 Tests
+----------
+
+The sign-off bench is locked, with its twelve runs, and runs unchanged on
+the ECO design. It never reaches the top value, which takes 2^32 events, so
+it is not the test of this change. The change is tested by a formal proof
+and a directed simulation, and the equivalence and RTL checks of sign-off
+carry the result to the ECO netlist (design review, E-1).
+
+``make eco1-proof`` proves the cases below on the patched ``rdv_counters``.
+The same proof fails on the unpatched RTL, which wraps at ``0xFFFFFFFF``.
+
+=============================  ==================  ==============
+Count before the edge          At the edge         Count after
+=============================  ==================  ==============
+``n`` below ``0xFFFFFFFF``     step                ``n + 1``
+``0x0000FFFF``                 step                ``0x00010000``
+``0xFFFEFFFF``                 step                ``0xFFFF0000``
+``0xFFFFFFFE``                 step                ``0xFFFFFFFF``
+``0xFFFFFFFF``                 step                ``0xFFFFFFFF``
+any                            clear, with a step  0
+any                            reset               0
+=============================  ==================  ==============
+
+``make eco1-directed`` simulates the top's RTL outside the sign-off bench.
+It presets each counter three times, below the low half's wrap, below the
+high half's step at ``0xFFFEFFFF`` and below the top value, because those
+values lie 65,535 steps apart and each step of ``RESENDS`` or ``ABORTS``
+needs a timeout (design review, E-3). From each preset it counts into
+saturation with events and timeouts, and reads every value over AXI. The
+run includes a counter clear with a step in the same cycle. Every counter
+shares one generate body of the RTL, so ``EVENTS`` alone also walks a zero
+through all 32 bits: from ``0xFFFFFFFF`` with bit ``k`` cleared, one step
+must read one more. That finds a bit missing from either half's all-ones
+term, which the presets alone do not.
+
+``tests/check_eco1_mutants`` plants six mutants of the new enable logic in
+copies of the patched RTL, and the proof and the directed run must each
+fail on every one. The sign-off bench cannot catch them, because it never
+reaches the top value.
+
+The ECO stage, both sign-off runs and the tests are recorded as run R28.
