@@ -45,6 +45,7 @@ R24   rdv_slice   07909e2    timing         +39.3     0         +16.6      0    
 R25   rdv_top     07909e2    timing         +20.2     0         +16.8      0         --     1.0 GHz; rst_n planned, 494 ps
 R26   both        5d7250e    sign-off       +18.9     0         +12.6      --        0      PASS at both grades, both levels
 R27   both        180eee0    release        +18.9     0         +12.6      --        0      release 1.1, PASS, both grades
+R28   eco1 top    1deb114    sign-off       +18.6     0         +12.8      --        0      ECO, 72 cells, PASS both grades
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
@@ -56,4 +57,6 @@ the release 1.0 layout.
 
 The RTL is frozen at commit ``72a8906``. Runs R10 to R14 ran that RTL, and
 a later change to ``rtl/`` needs a reason from a report, a review or a
-failing test, written in its commit message.
+failing test, written in its commit message. From R28 on, the top is the
+ECO top of ``eco1``, built from release 1.1's routed top and the patched
+copy of the RTL, and its row gives the ECO top's figures.

@@ -79,3 +79,47 @@ rdv_top_1ghz,setup_slack_ns,0.018895
 rdv_top_1ghz,synth_cells,3470
 rdv_top_1ghz,timed_endpoints,6037
 rdv_top_1ghz,wire_length_um,137195
+rdv_top_eco1,bench_cycles,29912
+rdv_top_eco1,bench_event_rate_permille,1000
+rdv_top_eco1,bench_hot_rate_permille,1000
+rdv_top_eco1,bench_hot_sweep_ns,853
+rdv_top_eco1,bench_latency_cycles,9
+rdv_top_eco1,bench_stall_one_sweep_ns,1153
+rdv_top_eco1,bench_stall_sweep_ns,1138
+rdv_top_eco1,bench_stall_toggle_sweep_ns,1182
+rdv_top_eco1,bench_sweep_ns,865
+rdv_top_eco1,cell_area_um2,918.598
+rdv_top_eco1,core_area_um2,97540.9
+rdv_top_eco1,die_area_um2,98940.6
+rdv_top_eco1,excepted_endpoints,10
+rdv_top_eco1,exceptions,7
+rdv_top_eco1,hold_slack_ns,0.012789
+rdv_top_eco1,max_delays_ns,3.333
+rdv_top_eco1,period_ns,1.111
+rdv_top_eco1,power_mw,159.95
+rdv_top_eco1,setup_slack_ns,0.129604
+rdv_top_eco1,synth_cells,3512
+rdv_top_eco1,timed_endpoints,6037
+rdv_top_eco1,wire_length_um,138319
+rdv_top_eco1_1ghz,bench_cycles,29912
+rdv_top_eco1_1ghz,bench_event_rate_permille,1000
+rdv_top_eco1_1ghz,bench_hot_rate_permille,1000
+rdv_top_eco1_1ghz,bench_hot_sweep_ns,853
+rdv_top_eco1_1ghz,bench_latency_cycles,9
+rdv_top_eco1_1ghz,bench_stall_one_sweep_ns,1153
+rdv_top_eco1_1ghz,bench_stall_sweep_ns,1138
+rdv_top_eco1_1ghz,bench_stall_toggle_sweep_ns,1182
+rdv_top_eco1_1ghz,bench_sweep_ns,865
+rdv_top_eco1_1ghz,cell_area_um2,918.598
+rdv_top_eco1_1ghz,core_area_um2,97540.9
+rdv_top_eco1_1ghz,die_area_um2,98940.6
+rdv_top_eco1_1ghz,excepted_endpoints,10
+rdv_top_eco1_1ghz,exceptions,7
+rdv_top_eco1_1ghz,hold_slack_ns,0.012789
+rdv_top_eco1_1ghz,max_delays_ns,3
+rdv_top_eco1_1ghz,period_ns,1
+rdv_top_eco1_1ghz,power_mw,177.457
+rdv_top_eco1_1ghz,setup_slack_ns,0.018604
+rdv_top_eco1_1ghz,synth_cells,3512
+rdv_top_eco1_1ghz,timed_endpoints,6037
+rdv_top_eco1_1ghz,wire_length_um,138319
