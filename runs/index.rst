@@ -46,6 +46,7 @@ R25   rdv_top     07909e2    timing         +20.2     0         +16.8      0    
 R26   both        5d7250e    sign-off       +18.9     0         +12.6      --        0      PASS at both grades, both levels
 R27   both        180eee0    release        +18.9     0         +12.6      --        0      release 1.1, PASS, both grades
 R28   eco1 top    1deb114    sign-off       +18.6     0         +12.8      --        0      ECO, 72 cells, PASS both grades
+R29   both        d2e5daa    release        +18.6     0         +12.8      --        0      release 1.2, PASS, both grades
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.

@@ -29,7 +29,9 @@ grades. The run took 81 minutes, and each sign-off wrote its figures to
    0 steps failed
 
 The step summary, each run's check lines, the ECO stage's figures and the
-first start's failures are kept in ``runs/r28/``.
+first start's failures are kept in ``runs/r28/``. The checksums of the
+rebuilt files are listed in the record of run R29, which rebuilt the same
+bytes from a clean clone.
 
 1. The ECO
 ==========
@@ -176,7 +178,7 @@ proof caught; with it, the proof and the directed run each catch all six.
 5. Not checked here
 ===================
 
-The release run of these files is run R29. The eleven dead gates of release
+The release run of these files is run R29 (``runs/r29_release.rst``). The eleven dead gates of release
 1.1's enable cones stay in place and still load their input nets, as they
 did before. The enables keep +33.6 ps at 1.0 GHz, against +109.3 ps in
 release 1.1, and the top's own worst path, +18.6 ps, lies elsewhere.
