@@ -65,20 +65,3 @@ synth: synth-slice synth-top
 
 include tools/equiv.mk
 include tools/scan.mk
-include tools/eco1.mk
-
-# ----------------------------------------------------------------------------
-# Synthesis of the ECO's patched RTL
-# ----------------------------------------------------------------------------
-# The frozen script and settings of the top, on the patched copy of the RTL
-build/eco1/rdv_top/synth/synth.v: build/eco1/rtl/applied $(call stamp,constraints/rdv_top.func.sdc constraints/grades.sdc tools/synth.tcl) \
-                                  $(VIEW) $(SLICE_LIB)
-	@mkdir -p $(@D)
-	SLICE_LIB=$(SLICE_LIB) $(SYNTH_PIN) $(SYNTH) tools/synth.tcl rdv_top $(@D) $(SYNTH_THREADS) \
-	    $(patsubst rtl/%,build/eco1/rtl/%,$(TOP_RTL)) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
-	@grep -E 'FLOW-04[0-6]' $(@D)/synth.log || true
-	scripts/check_cells --macro rdv_slice $@ > $(@D)/check_cells.txt; \
-	    status=$$?; cat $(@D)/check_cells.txt; exit $$status
-
-.PHONY: eco1-synth
-eco1-synth: build/eco1/rdv_top/synth/synth.v
