@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-open_stage scan_stitch
+open_stage spares
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment

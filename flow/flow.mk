@@ -9,7 +9,7 @@ PNR_PIN   ?= taskset -c $(PNR_CPUS)
 OPENROAD  ?= openroad
 
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl
-LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch spares detail_place
 ROUTE_STAGES  := cts hold shift_hold global_route fill detail_route final
 PYTHON_EXE    ?= python3
 VIEW_LEF_LIST := build/view/lef.list
@@ -41,7 +41,10 @@ build/%/global_place.odb: build/%/scan_swap.odb $(call stamp,flow/global_place.t
 build/%/scan_stitch.odb: build/%/global_place.odb $(call stamp,flow/scan_stitch.tcl)
 	$(call run_stage,$*,scan_stitch)
 
-build/%/detail_place.odb: build/%/scan_stitch.odb $(call stamp,flow/detail_place.tcl flow/reset_net.tcl)
+build/%/spares.odb: build/%/scan_stitch.odb $(call stamp,flow/spares.tcl)
+	$(call run_stage,$*,spares)
+
+build/%/detail_place.odb: build/%/spares.odb $(call stamp,flow/detail_place.tcl flow/reset_net.tcl)
 	$(call run_stage,$*,detail_place)
 
 # Routing stages of either level.  Fill goes in ahead of detailed routing,

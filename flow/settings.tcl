@@ -165,6 +165,29 @@ set slew_margin       10                  ;# % of each slew and capacitance limi
 set mode_ports        {scan_mode scan_en} ;# held by case analysis in the functional mode              ;# ns, slow corner, ideal clocks
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_kinds {
+    inv  INVx2_ASAP7_75t_R
+    buf  BUFx4f_ASAP7_75t_R
+    nand NAND2x1_ASAP7_75t_R
+    nor  NOR2x1_ASAP7_75t_R
+    and  AND2x2_ASAP7_75t_R
+    or   OR2x2_ASAP7_75t_R
+    aoi  AOI22x1_ASAP7_75t_R
+    oai  OAI22x1_ASAP7_75t_R
+    xor  XOR2x1_ASAP7_75t_R
+    flop SDFHx1_ASAP7_75t_R
+    tie  TIELOx1_ASAP7_75t_R
+}
+set spare_rows {
+    {flop xor aoi oai}
+    {inv inv buf buf nand nand nor nor and or tie}
+}
+set spare_pitch [expr {$design eq "rdv_top" ? 50.0 : 33.0}]   ;# um, slice grid or top spine
+set spare_units {u_ingress u_egress u_counters u_regs}       ;# top: one cluster beside each
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 set clock_wire_layer  M5                  ;# tree wires are estimated as M5, not at the platform's 51 ohm/um
