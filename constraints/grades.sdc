@@ -25,7 +25,8 @@ if {[info exists ::grade]} {
 # slice_scan_in, slice_scan_out  scan_en, scan_in* and scan_out* outside
 #                             shift, whose other ends are the top's ports
 # The slice budgets are the input and output delays at a slice pin,
-# derived for each grade in the specification, section 5.5.
+# derived in the specification, section 5.5 for 900 MHz and section 5.6
+# for 1.0 GHz.
 switch -- $grade {
     900mhz {
         set clk_period     1111
@@ -42,7 +43,7 @@ switch -- $grade {
         set slice_in_wide  670
         set slice_in_point 530
         set slice_out      670
-        set slice_scan_in  740
+        set slice_scan_in  772
         set slice_scan_out 760
     }
     default {

@@ -34,7 +34,7 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.74]
+input_ns = [0.0, 0.772]
 output_ns = [0.0, 0.76]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -82,3 +82,10 @@ vars = { grade = "1ghz" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rdv_slice.shift.sdc"]
+
+# Drop-in for releases 1.0 to 1.2: pins, pin order and outline as release
+# 1.0 had them (signoff/release_1.0, from scripts/start_def.py)
+[frozen]
+start  = "signoff/release_1.0/rdv_slice.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "a new base layout that keeps release 1.0's pins, pin order and outline"
