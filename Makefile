@@ -129,20 +129,27 @@ check-cells-all: $(CELL_CHECKS)
 	    scripts/check_cells $$macros $$file || status=1; \
 	done; exit $$status
 
+# Start layouts of sign-off's frozen check: release 1.0's outline, rows,
+# macros and pins, from its routed DEFs, rebuilt from its own commit
+RELEASE_1_0     := c26dacd
+RELEASE_1_0_DIR := build/release_1.0
+.PHONY: start-defs
+start-defs:
+	rm -rf $(RELEASE_1_0_DIR) && mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
+	$(MAKE) -C $(RELEASE_1_0_DIR) view synth-slice build/rdv_slice/final.def slice-views build/rdv_top/final.def
+	@for level in $(LEVELS); do \
+	    $(PYTHON) scripts/start_def.py --def $(RELEASE_1_0_DIR)/build/$$level/final.def \
+	        --out signoff/release_1.0/$$level.def \
+	        --source "the routed DEF of release 1.0, built from commit c26dacd" || exit 1; \
+	done
+
 # clk_axi within 10 ps of clk at the crossing registers, SS and FF, under
 # each grade's constraints
 check-clock-balance: $(addprefix check-clock-balance-,$(GRADES))
 $(addprefix check-clock-balance-,$(GRADES)): check-clock-balance-%: build/rdv_top/final.odb
 	GRADE=$* PNR="$(PNR_PIN) $(PNR)" scripts/check_clock_balance
 
-# Drop-in: each level's outline and pin shapes as release 1.0 had them
-# (doc/pins, written by scripts/pin_table.py from release 1.0's DEFs)
-.PHONY: check-dropin
-check-dropin: build/rdv_slice/final.def build/rdv_top/final.def
-	@status=0; for level in $(LEVELS); do \
-	    $(PYTHON) scripts/pin_table.py check --def build/$$level/final.def \
-	        --table doc/pins/$${level}_release_1.0.txt || status=1; \
-	done; exit $$status
 
 # The slice view's minimum period at SS within each grade's clock, ahead of
 # the top's sign-off on that view (specification 5.6)
@@ -226,4 +233,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-dropin check-min-period flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period start-defs flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races early equiv model"
