@@ -144,6 +144,30 @@ check-dropin: build/rdv_slice/final.def build/rdv_top/final.def
 	        --table doc/pins/$${level}_release_1.0.txt || status=1; \
 	done; exit $$status
 
+# Spare-cell clusters on each level's routed DEF: contents, tie nets, area
+# and every register's distance to the nearest spare of each kind.  The
+# slice's limit is half the diagonal of its 33 um grid plus half a
+# cluster's width.  The top's is half its 50 um spine pitch combined with
+# the 5.9 um half-height of the channel between the slice rows, plus half
+# a cluster's width.
+SPARE_CLUSTERS_rdv_slice := 9
+SPARE_CLUSTERS_rdv_top   := 14
+SPARE_DISTANCE_rdv_slice := 25
+SPARE_DISTANCE_rdv_top   := 28
+SPARE_LEF_rdv_top        := --lef build/rdv_slice/rdv_slice.lef
+spare_options = --lef-list $(VIEW_LEF_LIST) $(SPARE_LEF_$(1)) \
+                --clusters $(SPARE_CLUSTERS_$(1)) --max-distance $(SPARE_DISTANCE_$(1))
+
+.PHONY: spare-report $(addprefix spare-report-,$(LEVELS)) check-spare-report-faults
+spare-report: $(addprefix spare-report-,$(LEVELS))
+spare-report-rdv_top: build/rdv_slice/rdv_slice.lef
+$(addprefix spare-report-,$(LEVELS)): spare-report-%: build/%/final.def
+	$(PYTHON) scripts/spare_report.py --def $< $(call spare_options,$*) --out build/$*/reports/spares.txt
+
+check-spare-report-faults: build/rdv_slice/final.def build/rdv_top/final.def build/rdv_slice/rdv_slice.lef
+	@status=0; $(foreach level,$(LEVELS),PYTHON=$(PYTHON) tests/check_spare_report_faults \
+	    build/$(level)/final.def $(call spare_options,$(level)) || status=1;) exit $$status
+
 # The slice view's minimum period at SS within each grade's clock, ahead of
 # the top's sign-off on that view (specification 5.6)
 check-min-period: build/rdv_slice/rdv_slice_SS.lib
