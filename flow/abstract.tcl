@@ -6,7 +6,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 # Stages from the clock tree on carry a propagated clock, so the model holds
 # the tree's insertion delay as the clock pin's tree path.
-set ::clock_tree_built [expr {$abstract_stage ni {floorplan pdn scan_swap global_place scan_stitch detail_place}}]
+set ::clock_tree_built [expr {$abstract_stage ni {floorplan pdn scan_swap global_place scan_stitch spares detail_place}}]
 read_db $build_dir/$abstract_stage.odb
 
 # The top's model of a corner is timed on the slice's model of that corner.

@@ -185,7 +185,7 @@ set spare_rows {
     {inv inv buf buf nand nand nor nor and or tie}
 }
 set spare_pitch [expr {$design eq "rdv_top" ? 50.0 : 33.0}]   ;# um, slice grid or top spine
-set spare_units {u_ingress u_egress u_counters u_regs}       ;# top: one cluster beside each
+set spare_reach 25.0                                         ;# um, register to its nearest cluster
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -234,6 +234,7 @@ set hold_corner       FF
 # reference arrival is taken late: at 1.0 GHz a 15 ps margin left +1.7 ps
 # on evt_data (run R24), so the slice takes the top's margin too.
 set hold_margin       22                  ;# ps, blocks read 4 to 6 ps worse flat
+set scan_in_hold_credit 12                 ;# ps, slice scan inputs only (load.tcl)
 set hold_buffer_limit 10.0                ;# % of cell area
 
 # ----------------------------------------------------------------------------
