@@ -76,7 +76,9 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_ut
 # Ends that still meet the margin are left alone here; padding them all
 # again took 370 buffers for one end 2 ps short.
 set before [instance_names]
+credit_scan_input_hold $scan_in_hold_credit
 repair_timing -hold -hold_missed_only -hold_margin $hold_margin -max_utilization $repair_max_util
+credit_scan_input_hold 0
 puts "cells added by hold repair: [mark_hold_buffers $before]"
 detailed_placement
 check_placement -verbose

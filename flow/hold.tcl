@@ -22,7 +22,9 @@ report_stage hold_start
 # that later stages can count them.
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util
 set before [instance_names]
+credit_scan_input_hold $scan_in_hold_credit
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util
+credit_scan_input_hold 0
 puts "cells added by hold repair: [mark_hold_buffers $before]"
 
 detailed_placement

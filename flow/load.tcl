@@ -114,6 +114,20 @@ proc repair_design_free_modes {args} {
     }
 }
 
+# The slice's scan inputs are repaired for hold against a minimum input
+# delay of this credit instead of 0, so that their margin is the hold
+# margin less the credit.  At the top a scan path reaches a slice pin
+# through the top's port buffer and wires, which only add hold slack,
+# while every hold buffer on scan_in costs the slice setup under its
+# scan_in budget.  Sign-off still times them from 0.
+proc credit_scan_input_hold {credit} {
+    global design
+    if {$design ne "rdv_slice"} {
+        return
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min $credit [get_ports scan_in*]
+}
+
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------

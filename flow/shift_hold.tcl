@@ -23,7 +23,9 @@ foreach corner $repair_corners {
 }
 
 set before [instance_names]
+credit_scan_input_hold $scan_in_hold_credit
 repair_timing -hold -hold_missed_only -hold_margin $hold_margin -max_utilization $repair_max_util
+credit_scan_input_hold 0
 puts "cells added by shift hold repair: [mark_hold_buffers $before]"
 detailed_placement
 check_placement -verbose
