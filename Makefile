@@ -144,6 +144,13 @@ start-defs:
 	        --source "the routed DEF of release 1.0, built from commit c26dacd" || exit 1; \
 	done
 
+# Slice port budgets against the routed paths of both levels, each grade
+# (specification, section 5.6)
+.PHONY: check-port-budgets
+check-port-budgets: $(addprefix check-port-budgets-,$(GRADES))
+check-port-budgets-%: build/rdv_top/final.odb build/rdv_slice/final.odb
+	PNR="$(PNR_PIN) $(PNR) -no_splash" scripts/check_port_budgets measure $* build/port_budgets/$*
+
 # clk_axi within 10 ps of clk at the crossing registers, SS and FF, under
 # each grade's constraints
 check-clock-balance: $(addprefix check-clock-balance-,$(GRADES))
@@ -153,12 +160,12 @@ $(addprefix check-clock-balance-,$(GRADES)): check-clock-balance-%: build/rdv_to
 
 # Spare-cell clusters on each level's routed DEF: contents, tie nets, area
 # and every register's distance to the nearest spare of each kind.  The
-# slice's limit is half the diagonal of its 33 um grid plus half a
-# cluster's width.  The top's is half its 50 um spine pitch combined with
-# the 5.9 um half-height of the channel between the slice rows, plus half
-# a cluster's width.
+# layout adds clusters until every register lies within 25 um of one
+# (flow/spares.tcl).  The slice's limit is half the diagonal of its 33 um
+# grid plus half a cluster's width; the top's allows 3 um over the reach
+# for half a cluster's width and the moves of detailed placement.
 SPARE_CLUSTERS_rdv_slice := 9
-SPARE_CLUSTERS_rdv_top   := 14
+SPARE_CLUSTERS_rdv_top   := 15
 SPARE_DISTANCE_rdv_slice := 25
 SPARE_DISTANCE_rdv_top   := 28
 SPARE_LEF_rdv_top        := --lef build/rdv_slice/rdv_slice.lef

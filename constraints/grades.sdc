@@ -34,8 +34,8 @@ switch -- $grade {
         set slice_in_wide  700
         set slice_in_point 650
         set slice_out      750
-        set slice_scan_in  700
-        set slice_scan_out 750
+        set slice_scan_in  784
+        set slice_scan_out 800
     }
     1ghz {
         set clk_period     1000
@@ -43,8 +43,8 @@ switch -- $grade {
         set slice_in_wide  670
         set slice_in_point 530
         set slice_out      670
-        set slice_scan_in  772
-        set slice_scan_out 760
+        set slice_scan_in  784
+        set slice_scan_out 800
     }
     default {
         error "grades.sdc: unknown grade '$grade': 900mhz or 1ghz"

@@ -463,10 +463,20 @@ dict for {chain domain} $planned {
         "chain $chain keeps to [dict get $planned $chain] ($domains)"
 }
 
+# Spare flops have every input tied low and stay off the chains.
 set scan_flops 0
 set stray {}
+set spare_flops 0
+set spare_chained {}
 foreach cell $cells {
     if {[string match SDF* [[$cell getMaster] getName]]} {
+        if {[string match spare_* [$cell getName]]} {
+            incr spare_flops
+            if {[dict exists $on_chain [$cell getName]]} {
+                lappend spare_chained [$cell getName]
+            }
+            continue
+        }
         incr scan_flops
         if {![dict exists $on_chain [$cell getName]]} {
             lappend stray [$cell getName]
@@ -475,6 +485,8 @@ foreach cell $cells {
 }
 expect [expr {$scan_flops > 0 && [llength $stray] == 0}] \
     "every one of $scan_flops scan flops is on a chain ([llength $stray] not)"
+expect [expr {[llength $spare_chained] == 0}] \
+    "no spare flop of $spare_flops is on a chain ([lrange $spare_chained 0 4])"
 
 set plain {}
 foreach cell $cells {

@@ -34,8 +34,8 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.75]
+input_ns = [0.0, 0.784]
+output_ns = [0.0, 0.8]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 [[timing.port]]
