@@ -193,9 +193,11 @@ class Tracer:
         module = self.modules[name]
         drivers = {}
         flops = set()
+        spares = set()
         for master, instance, pins in module.instances:
             if FLOP.match(master):
-                flops.add(instance)
+                # Spare flops have every input tied low and stay off the chains
+                (spares if instance.startswith("spare_") else flops).add(instance)
             for pin, items in pins.items():
                 bits = parse_expression(items, module.ranges)
                 names = self.port_bits(master, pin, len(bits))
@@ -257,6 +259,8 @@ class Tracer:
             last = order[0][0] if order else ""
             chains[chain] = (length, inversions, first, last)
 
+        if spares & chained:
+            raise Unreadable(f"{name}: spare flop {sorted(spares & chained)[0]} is on a chain")
         loose = sorted(flops - chained)
         if loose:
             raise Unreadable(f"{name}: {len(loose)} scan flops on no chain, first {loose[0]}")
