@@ -145,6 +145,12 @@ doc/images/%_routed.png: build/%/final.def $(call stamp,flow/picture.tcl)
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/$*/picture_routed.log 2>&1 || \
 	    { tail -n 20 build/$*/picture_routed.log; exit 1; }
 
+# Routed level with its spare cells (first colour) and registers (second)
+doc/images/%_spares.png: build/%/final.def $(call stamp,flow/spare_picture.tcl)
+	DESIGN=$* PICTURE_FILE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_splash flow/spare_picture.tcl > build/$*/picture_spares.log 2>&1 || \
+	    { tail -n 20 build/$*/picture_spares.log; exit 1; }
+
 check-cells-routed: build/rdv_slice/final.def
 	scripts/check_cells $(SLICE_MACROS) $< > build/rdv_slice/reports/final_check_cells.txt; \
 	    status=$$?; cat build/rdv_slice/reports/final_check_cells.txt; exit $$status
@@ -168,7 +174,7 @@ check-floorplan-%: build/%/detail_place.def
 place-slice: build/rdv_slice/detail_place.odb
 place-top: build/rdv_top/detail_place.odb
 place: place-slice place-top
-pictures: doc/images/rdv_slice_placed.png doc/images/rdv_top_placed.png
+pictures: doc/images/rdv_slice_placed.png doc/images/rdv_top_placed.png doc/images/rdv_slice_spares.png doc/images/rdv_top_spares.png
 check-floorplan: check-floorplan-rdv_slice check-floorplan-rdv_top
 route-slice: build/rdv_slice/final.odb
 gds-slice: build/rdv_slice/final.gds
