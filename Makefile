@@ -73,6 +73,16 @@ slice-races:
 	mkdir -p build/slice_races
 	taskset -c 0-1 formal/run_slice_races
 
+# Saturation of the word counters, which the bench never reaches: a proof on
+# rdv_counters and a directed run of the top (tools/saturation.mk).
+# SATURATION_RTL names another copy of rtl/, such as a planted mutant.
+SATURATION_RTL  ?= rtl
+SATURATION_CPUS ?= 0-1
+
+.PHONY: saturation-proof
+saturation-proof:
+	RTL_DIR=$(SATURATION_RTL) taskset -c $(SATURATION_CPUS) formal/saturation/run_proof
+
 # ----------------------------------------------------------------------------
 # Constraints before routing
 # ----------------------------------------------------------------------------
@@ -226,4 +236,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-dropin check-min-period flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-dropin check-min-period flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof early equiv model"
