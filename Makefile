@@ -236,4 +236,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-dropin check-min-period flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-dropin check-min-period flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed early equiv model"
