@@ -398,7 +398,7 @@ below.
 
 A review of the 1.0 GHz grade's plan, after release 1.0, gave the cases
 G-1 to G-4, and a review of the release 1.0 layout gave R3-1. The review of
-release 1.1 gave R4-1 and R4-2, which stay open. The grade's sign-off levels
+release 1.1 gave R4-1 and R4-2, which release 1.3 closes. The grade's sign-off levels
 are ``rdv_slice_1ghz`` and ``rdv_top_1ghz`` (specification, section 5.6).
 
 .. list-table::
@@ -477,19 +477,24 @@ are ``rdv_slice_1ghz`` and ``rdv_top_1ghz`` (specification, section 5.6).
        part is 184 ps against its 225 ps. The sum meets the clock, but the
        budget is not kept on the top's side.
      - minor
-     - None. The constraints of release 1.1 are frozen for the
-       saturating-counter ECO, so the budget stays as it is (specification,
-       section 14, point 4).
-     - The top's sign-off at 1.0 GHz, whose worst path is this one at
-       +18.9 ps, and flat timing at +35.6 ps (run R26).
+     - Closed in release 1.3. The scan budgets are derived again from
+       release 1.3's routed layouts, with at least 16 ps over the top's
+       part, at both grades: 784 ps into the slice and 800 ps out of it
+       (specification, section 5.6). On the first layout of release 1.3
+       the check found the 900 MHz scan budgets short on the top's side
+       as well (700 and 750 ps against 763 and 769 ps), which the same
+       figures settle.
+     - ``make check-port-budgets`` at both grades: every slice port class
+       keeps its budget on both sides (run R30).
    * - R4-2
      - The grade constraints (``constraints/grades.sdc``) cite the
        specification, section 5.5, for the slice budgets of each grade,
        which are derived in section 5.6.
      - minor
-     - None. The constraints of release 1.1 are frozen for the
-       saturating-counter ECO, so the citation stays until they change.
-     - Not covered. No check reads the citation.
+     - Closed in release 1.3. The grade constraints cite section 5.5 for
+       the 900 MHz budgets and section 5.6 for the 1.0 GHz budgets and the
+       scan budgets of both grades.
+     - Read in ``constraints/grades.sdc``. No check reads the citation.
 
 2. Saturating-counter ECO
 =========================
@@ -548,7 +553,87 @@ specification, section 15.
        values between.
      - ``make eco1-directed`` (run R28).
 
-3. Budgets confirmed
+3. Spare-cell base
+==================
+
+A review of the plan of release 1.3, the new base layout with spare cells,
+gave the cases S-1 to S-5. The spare cells, the scan budgets and the fold
+of the counter change into the RTL are described in the specification,
+sections 5.6, 15 and 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S-1
+     - The plan put about 16 spare clusters, about 30 um2, in each slice.
+       Release 1.1's slice is at 55.6% routed against a band of 54% plus
+       or minus 2 points, which leaves about 37 um2 of its 9,215 um2 core.
+       Sixteen clusters would leave 5 to 7 um2 for the rebuilt slice's
+       clock tree and repair, which moved the routed cell area by 82 um2
+       between the RTL freeze and release 1.1.
+     - serious
+     - Nine clusters a slice on a grid of about 33 um, 15.75 um2 or 1.0%
+       of the slice's cell area, and the rest of the band kept in reserve.
+       The outline does not grow.
+     - The routed floorplan check's utilization of the slice, and the
+       project's spare report (run R30).
+   * - S-2
+     - With the saturating enables in the base RTL, a mutant that
+       sign-off draws in the "count is not all ones" or "high half is not
+       all ones" terms differs from the RTL only after 2^32 steps, which
+       the sign-off bench cannot reach. Such a mutant survives, and the
+       bench cannot give it a better test.
+     - minor
+     - Such a survivor is listed with the saturation proof and the directed
+       run, which kill it, as their planted mutants show. The mutation
+       bars still apply (specification, section 15).
+     - ``make saturation-proof``, ``make saturation-directed`` and
+       ``tests/check_saturation_mutants`` in CI. The top's mutation check
+       drew no mutant in those terms; two further draws each drew one in
+       the enables, which the bench, the proof and the directed run all
+       killed (specification, section 15.2).
+   * - S-3
+     - The plan gave the top 12 clusters at 2% of its cell area, but its
+       own rule, about 50 um along a 430 um spine and one beside each of
+       four units, gives 13 or 14.
+     - minor
+     - Ten clusters along the spine at 48.6 um and one beside each
+       register group that lies more than 25 um from every cluster: 15
+       clusters, 26.24 um2 or 2.8% of the top's cell area (specification,
+       section 16.2).
+     - The project's spare report (run R30).
+   * - S-4
+     - The plan derived the slice's new ``scan_in`` budget at 1.0 GHz
+       from release 1.1's routed top, which release 1.3 replaces. A budget
+       of exactly 756 ps fails again if the new top's part is longer.
+     - minor
+     - The budget was derived again on release 1.3's own routed top, whose
+       part measured 756 to 775 ps over the layouts of its closure, and the
+       slice's part was shortened by repairing its scan inputs' hold with
+       a 12 ps credit. At 784 ps the top keeps +24.5 ps and the slice
+       +35.0 ps at 1.0 GHz (specification, section 5.6).
+     - The slice's and the top's sign-off at 1.0 GHz, flat timing and
+       ``make check-port-budgets`` (run R30).
+   * - S-5
+     - The plan kept the project's own drop-in script, which compares
+       outline and pin shapes against release 1.0, while sign-off's frozen
+       check compares pins, pin order and outline against a start layout.
+     - minor
+     - A frozen table in each of the four configurations keeps pins, pin
+       order and outline against release 1.0's layout of its level. The
+       start layouts hold release 1.0's outline, rows, macros and pins,
+       written from its routed DEFs by ``scripts/start_def.py``, and the
+       project's script is retired.
+     - The frozen check of ``rdv_slice``, ``rdv_top``, ``rdv_slice_1ghz``
+       and ``rdv_top_1ghz`` (run R30).
+
+4. Budgets confirmed
 ====================
 
 The first review also recomputed these figures and found them sound: the

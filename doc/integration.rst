@@ -441,7 +441,8 @@ the rest against ``clk``.
 ---------
 
 The slice was closed against the budgets below, derived in the
-specification, sections 5.5 (900 MHz) and 5.6 (1.0 GHz). A top that
+specification, sections 5.5 (900 MHz) and 5.6 (1.0 GHz and the scan
+budgets of both grades). A top that
 instantiates the slice must deliver its inputs and take its outputs within
 them. All are timed against ``clk``, every minimum delay is 0, and shift
 mode gives every port 2,500 ps. The 1.0 GHz budgets are the tighter for the
@@ -453,10 +454,10 @@ Ports                                                              900 MHz, in /
 =================================================================  ==================  ==================
 ``evt_valid``, ``evt_data``, ``cfg_*``                             700 ps / --         670 ps / --
 ``rtx_grant``, ``rst_n``                                           650 ps / --         530 ps / --
-``scan_en``, ``scan_in``                                           700 ps / --         740 ps / --
+``scan_en``, ``scan_in``                                           784 ps / --         784 ps / --
 ``sts_valid``, ``sts_data``, ``rtx_req``, ``rtx_valid``,           -- / 750 ps         -- / 670 ps
 ``rtx_data``, ``bubble``, ``init_done``, ``sweep_done``
-``scan_out``                                                       -- / 750 ps         -- / 760 ps
+``scan_out``                                                       -- / 800 ps         -- / 800 ps
 =================================================================  ==================  ==================
 
 7. Power
@@ -559,7 +560,8 @@ both reset synchronizers out of reset. ``scan_en`` is high while the chains
 shift, and it drives its own buffer tree. Every clock gate is an ICG whose
 test enable is ``scan_en``, so every gated register shifts. In functional
 mode both are held low. The reset synchronizer flops (four DFFASRHQNx1
-stages and four plain flops) are in no chain.
+stages and four plain flops) are in no chain, nor are the spare flops
+(section 12), whose clock and scan inputs are tied low.
 
 Two modes are constrained, ``func`` and ``shift``. Capture, with
 ``scan_mode`` high and ``scan_en`` low, is timed in neither, so no capture
@@ -618,7 +620,7 @@ README.
 10. Open items
 ==============
 
-Nothing fails in the sign-off of either level at either grade (run R26). The items below
+Nothing fails in the sign-off of either level at either grade (run R30). The items below
 are known and left as they are.
 
 ==============================  ==================================================================
@@ -636,10 +638,6 @@ Flat port budgets               Timed flat, the port budgets are referenced to t
                                 over all registers, slices included, 30 ps ahead of the ingress
                                 registers' clock at FF, so flat hold reads +6.4 ps on the west
                                 inputs against +12.6 ps on the slice views (run R26).
-Scan budget at 1.0 GHz          The top's part of the paths into the slices' ``scan_in`` pins
-                                is 756 ps against its 740 ps budget; the sum meets the clock
-                                (specification, section 14). Release 1.2 keeps the constraints
-                                and placement of release 1.1, and with them this item.
 TT timing models                Written by the same rule as SS and FF, but not read by ``make
                                 check-views``.
 Bump plan                       The IR figures of section 7.2 hold for the bump places given
@@ -683,3 +681,35 @@ configurations ``rdv_top_eco1`` (900 MHz) and ``rdv_top_eco1_1ghz``
 its ports, pins, pin order, outline, placement and clock tree are those of
 release 1.1. The slices are release 1.1's, signed off again on the same
 bytes together with the ECO top.
+
+12. Release 1.3
+===============
+
+Release 1.3 is a new base layout of both levels, a drop-in for releases
+1.0 to 1.2 at both grades. The function is release 1.2's, the saturating
+counters included, now in the RTL (specification, section 15). The ports,
+the pin shapes, their edges and order, the outline, the bumps and the top's
+port budgets in ps are those of release 1.0, which the frozen check of
+each sign-off configuration confirms against release 1.0's layout.
+
+12.1 Spare cells
+----------------
+
+Both levels carry spare cells for metal-only fixes: nine clusters in each
+slice and fifteen at the top, each of fourteen RVT cells and a tie cell
+(specification, section 16). Every spare input is tied low through its
+cluster's tie cell and every spare output is open, so the spares draw only
+leakage. They appear in the netlists, the DEF and the GDS as instances
+named ``spare_*``, and a netlist comparison or an LVS at chip level sees
+them as logic that drives nothing. The spare flops are in no scan chain.
+
+12.2 Views and timing
+---------------------
+
+Every hand-off view is new, since the layout is: the GDS, DEF, netlists,
+LEF, Liberty models and SPEF. Nothing changes at the pins. Timing inside
+the block differs from release 1.2 as the new layout's figures in the
+README show. The slice's scan budgets are 784 ps in and 800 ps out at both
+grades (section 6.2), which concerns only a top that instantiates the
+slice; the top's scan ports keep their 500 ps budget.
+

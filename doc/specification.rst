@@ -842,7 +842,7 @@ top met setup with 69 ps of slack at SS with ideal clocks and placement
 parasitics (section 12).
 
 The budgets above are those of the 900 MHz grade. Section 5.6 gives the
-1.0 GHz grade's.
+1.0 GHz grade's, and the scan budgets of both grades.
 
 5.6 Speed grades
 ----------------
@@ -893,13 +893,41 @@ allow, in steps of 10 ps. With the 900 MHz budgets kept, ``rtx_grant``
 missed by 45.5 ps, ``rst_n`` by 27.8 ps and ``init_done`` by 10.4 ps at
 sign-off, while the top held +276, +142 and +320 ps through the same pins.
 The scan ports' ranges are narrow, because their other ends are the top's
-scan ports with their 500 ps budget. On them the budget leaves the slice
-room for the two hold buffers that its 22 ps hold margin puts on
-``scan_in`` to ``SI``, and the top's part is held to 740 ps, 26 ps under its
-release 1.0 figure. On the layout of run R26 the top's part is 756 ps, over
-that budget by 16 ps, and the slice's part 184 ps, under it by 41 ps; the
-top's sign-off on the slice view and flat timing cover the sum (+24.7 ps at
-the top).
+scan ports with their 500 ps budget and the far slice lies about 400 um
+from them. The table above is the derivation of release 1.1, on the
+release 1.0 layout. On release 1.1's own layout (run R26) the top's part
+of the ``scan_in`` paths was 756 ps, over its 740 ps budget, although the
+sum met the clock (design review, R4-1).
+
+**Scan budgets, release 1.3.** The scan budgets were derived again from
+release 1.3's routed layouts, for both grades, since the top's part of a
+scan path does not depend on the clock. ``make check-port-budgets`` takes
+every class of slice pins at a grade, with the slice's slack ``s_slice``
+under its budget ``B`` and the top's slack ``s_top`` through the same pins
+on the slice view. The slice's part is ``S = P - 35 - B - s_slice`` and the
+top's part ``T = P - 35 - S - s_top``, and the check fails unless
+``s_slice`` and ``B - T`` are positive for every class. Over the layouts of
+release 1.3's closure the top's part of the ``scan_in`` paths measured 756
+to 775 ps, and the slice's part 146 to 186 ps. The slice's part was held
+down by repairing the hold of its scan inputs against a minimum input
+delay of 12 ps, which removed one hold buffer from the longest path. The
+credit holds at the block's pins, because at the top a scan path reaches
+a slice through the top's port buffer and wires, which only add hold
+slack. Sign-off times the inputs from a minimum of 0. Each budget keeps at least 16 ps over the top's part, the
+change seen between releases 1.0 and 1.1, with the rest left to the slice.
+The table gives the figures of run R30 at 1.0 GHz, the tighter grade.
+
+==========================  ==========  ==========  ==========  ==============  ================
+Slice pins                  ``T``       ``S``       Budget      ``B - T``       ``s_slice``
+==========================  ==========  ==========  ==========  ==============  ================
+``scan_en``, ``scan_in*``   759.5 ps    146.0 ps    784 ps      +24.5 ps        +35.0 ps
+``scan_out*``               745.4 ps    125.6 ps    800 ps      +54.6 ps        +39.4 ps
+==========================  ==========  ==========  ==========  ==============  ================
+
+At 900 MHz the same budgets leave the slice +146.0 and +150.4 ps. With the
+earlier scan budgets of that grade, 700 ps in and 750 ps out, the first
+layout of release 1.3 was 63.3 and 18.8 ps short on the top's side. Every
+other class keeps more than 40 ps on each side at both grades (run R30).
 
 **Gap by path class.** The table gives each class's worst setup slack at
 SS at 1.0 GHz, on the release 1.0 layout (run R23) and on the layout of the
@@ -1327,7 +1355,8 @@ Clock gates are ICGs whose test enable is ``scan_en``, so every gated
 register shifts. ``scan_en`` gets its own buffer tree. ``scan_mode`` is
 static in each mode and held by case analysis. It forces both reset
 synchronizers out of reset. The four DFFASRHQNx1 stages and the plain
-synchronizer flops stay out of the chains.
+synchronizer flops stay out of the chains, and so do the spare flops of
+section 16, whose clock, ``SE``, ``SI`` and ``D`` are tied low.
 
 11. Cell list
 =============
@@ -1340,7 +1369,9 @@ only removes cells, so the kit's decks apply unchanged. It is the only
 library that synthesis, placement, repair, clock tree and sign-off see.
 Every netlist and routed database must hold no instance outside the list,
 clock tree and repair buffers included. The RTL instantiates only
-ICGx1_ASAP7_75t_R and DFFASRHQNx1_ASAP7_75t_R, both on the list.
+ICGx1_ASAP7_75t_R and DFFASRHQNx1_ASAP7_75t_R, both on the list. The
+spare cells of section 16 are RVT cells of at least x1 from the list, with
+the exempt tie cell, and count in the SLVT share.
 
 The list removes the kit's hold buffers and smallest inverters, so area,
 clock power and hold fixing cost more. Hold buffers must stay under 10% of
@@ -1408,7 +1439,10 @@ earlier outline, run R13). The chained spine OR (section 7.3) took the top to 3,
 14. Open points
 ===============
 
-The points below remain open. Each gives what would settle it.
+The points below remain open. Each gives what would settle it. The
+former point 4, the top's part of the scan paths over the slice's
+``scan_in`` budget, was settled in release 1.3 by scan budgets derived
+again (section 5.6).
 
 =====  ======================================================================  ========
 Point  Subject and what would settle it                                        Section
@@ -1424,112 +1458,38 @@ Point  Subject and what would settle it                                        S
 3      The forward from buffer entry 0 is neither reached nor excluded on      4.7
        the fixed scanner. Settled by a slice run that reaches it, or by a
        proof on a tighter cut.
-4      At 1.0 GHz the top's part of the paths into the slices' ``scan_in``     5.6
-       pins is 756 ps against a 740 ps budget, and the slice's part 184 ps
-       against 225 ps. The sum meets the clock, which the top's sign-off
-       and flat timing check, but the budget is not kept on the top's side.
-       Settled by a top whose scan-input path from the north-west pins to
-       the far slice is repeated for it, or by budgets derived again. The
-       ECO of section 15 keeps release 1.1's constraints and placement, so
-       the point stays open in release 1.2.
 =====  ======================================================================  ========
 
-15. Saturating-counter ECO
-==========================
+15. Saturating counters
+=======================
 
-After release 1.1 the five word counters were changed to saturate at
-``0xFFFFFFFF`` instead of wrapping to zero (section 5.4). At 1.0 GHz and one
-event a cycle, ``EVENTS`` wrapped after 4.3 s, which is shorter than the
-driver's statistics poll, and a wrapped count reads as a small one. The
-change is the functional ECO ``eco1``, made on the released layout. The
-ports, pins, outline, slices and slice views, the limits and constraints of
-both grades, the cycle behaviour below the top value, the clear rule and
-the read rule (interface specification, section 7.2) are unchanged.
+The five word counters saturate at ``0xFFFFFFFF`` instead of wrapping to
+zero, and hold there until a counter clear or reset (section 5.4). At
+1.0 GHz and one event a cycle, ``EVENTS`` wrapped after 4.3 s, which is
+shorter than the driver's statistics poll, and a wrapped count reads as a
+small one. Release 1.2 made the change as the functional ECO ``eco1`` on
+release 1.1's routed top: a patch of ``rdv_counters`` applied to a copy of
+the RTL and one scripted layout stage, which its own commit (``d2e5daa``)
+still rebuilds. In release 1.3 the change is part of the RTL: the two
+clock-gate enables of each counter in ``rtl/rdv_counters.v`` are the ECO's.
+The low half steps when its step is set and the count is not all ones. The
+high half steps when its step is set, the low half is all ones and the high
+half is not. No register is added, and the cycle behaviour below the top
+value, the clear rule and the read rule (interface specification, section
+7.2) are those of release 1.1.
 
-15.1 Frozen design and patch
-----------------------------
-
-Release 1.1 (commit ``180eee0``) is the frozen design. Its RTL and scripts
-stay as they are, and ``make`` rebuilds its routed databases byte for byte.
-The change is held as a patch of ``rdv_counters`` (``eco/eco1.patch``) that
-alters the two gate enables of each counter and nothing else. ``make
-eco1-rtl`` applies it to a copy of the RTL in the build folder, and the
-build fails if the patch no longer applies.
-
-15.2 ECO stage
---------------
-
-The ECO is one scripted stage, ``make eco1-route``, run on release 1.1's
-routed top database. Its logic comes from the synthesized netlist of the
-patched RTL, by the frozen synthesis script and settings. Each enable's
-fan-in cone is read from that netlist down to the registers and ports,
-whose names both netlists share. A net of the cone whose exact function a
-net of the routed top already has, compared as a decision diagram over
-those registers and ports, is taken from the routed top. A net of equal
-function is only taken where it has no more gate levels than the new
-netlist gives it, and of a buffer tree the copy nearest its source is
-taken, because a far leaf of the tree arrives late. Every other gate of
-the cone is copied. A base net that takes four or more new loads gets a
-buffer of its own for them, so that its present loads keep their timing.
-Before it writes the patch, the generator checks that every patched enable
-has exactly the new netlist's function, and ``make check-eco1-function``
-checks the same on the routed ECO netlist.
-
-Each new cell takes the free run of sites nearest the mean of the placed
-pins on its nets. No start cell is moved. The fill under the new cells is
-taken out, and the rest of each gap is filled again. Only the changed nets
-are routed again, and the top is extracted again. Repair of setup at SS
-and hold at FF then runs with every start cell held, so that it can size
-and buffer the new cells only. It runs where a check fails, at the
-implementation grade (1.0 GHz), whose setup is the tighter, and hold does
-not depend on the grade.
-
-In run R28 the stage added 72 cells: 70 gates copied from the patched
-netlist and 2 buffers. Eleven gates of release 1.1's enable cones now
-drive nothing. They stay in place, because the ECO removes no start cell.
-Within 5 um of the ten clock gates 12,544 sites lay under fill in release
-1.1 (``eco/free_sites.py``), so the ECO needed none of the logic's own
-sites.
-
-The slices are not touched. Release 1.2 is the slices of release 1.1 and
-the ECO top, and the slices are signed off again, on the same bytes, with
-the ECO top.
-
-15.3 Sign-off
--------------
-
-The ECO top is signed off at both grades, in the configurations below. Each
-includes a locked limits file of its own name, which includes the released
-top's limits of its grade unchanged, so the lock check holds the
-configuration to them (design review, E-2).
-
-=======================  =========  ======================================
-Configuration            Grade      Limits
-=======================  =========  ======================================
-``rdv_top_eco1``         900 MHz    those of ``rdv_top``, unchanged
-``rdv_top_eco1_1ghz``    1.0 GHz    those of ``rdv_top_1ghz``, unchanged
-=======================  =========  ======================================
-
-Each configuration holds a frozen-design table whose start is release
-1.1's routed top. It keeps the ports, pins, pin order, outline, placement
-and clock tree. The logic is left out of the table, because the ECO changes
-it. The ECO's own targets on the frozen check's figures, such as the cells
-added and moved, are set in the configuration and not in the locked files.
-The equivalence check compares the final netlist with the synthesized
-netlist of the patched RTL, and the RTL check compares it with the patched
-RTL, both register by register.
-
-15.4 Tests
+15.1 Tests
 ----------
 
-The sign-off bench is locked, with its twelve runs, and runs unchanged on
-the ECO design. It never reaches the top value, which takes 2^32 events, so
-it is not the test of this change. The change is tested by a formal proof
-and a directed simulation, and the equivalence and RTL checks of sign-off
-carry the result to the ECO netlist (design review, E-1).
+The sign-off bench never reaches the top value, which takes 2^32 events, so
+it is not the test of this function. Saturation is tested by a formal proof
+and a directed simulation of ``rtl/``, and the equivalence and RTL checks
+of sign-off carry the result to the netlists.
 
-``make eco1-proof`` proves the cases below on the patched ``rdv_counters``.
-The same proof fails on the unpatched RTL, which wraps at ``0xFFFFFFFF``.
+``make saturation-proof`` proves the cases below on ``rdv_counters`` with
+its clock gates, in every counter, by induction and by a separate proof of
+each counter (``formal/saturation``). Any other outcome of a task, a
+time-out or an undecided engine included, fails the target.
 
 =============================  ==================  ==============
 Count before the edge          At the edge         Count after
@@ -1543,21 +1503,141 @@ any                            clear, with a step  0
 any                            reset               0
 =============================  ==================  ==============
 
-``make eco1-directed`` simulates the top's RTL outside the sign-off bench.
-It presets each counter three times, below the low half's wrap, below the
-high half's step at ``0xFFFEFFFF`` and below the top value, because those
-values lie 65,535 steps apart and each step of ``RESENDS`` or ``ABORTS``
-needs a timeout (design review, E-3). From each preset it counts into
-saturation with events and timeouts, and reads every value over AXI. The
-run includes a counter clear with a step in the same cycle. Every counter
-shares one generate body of the RTL, so ``EVENTS`` alone also walks a zero
-through all 32 bits: from ``0xFFFFFFFF`` with bit ``k`` cleared, one step
-must read one more. That finds a bit missing from either half's all-ones
-term, which the presets alone do not.
+``make saturation-directed`` simulates the top's RTL outside the sign-off
+bench (``tb/rdv_saturation_tb.sv``). It presets each counter three times,
+below the low half's wrap, below the high half's step at ``0xFFFEFFFF`` and
+below the top value, because those values lie 65,535 steps apart and each
+step of ``RESENDS`` or ``ABORTS`` needs a timeout. From each preset it counts
+into saturation with events and timeouts, and reads every value over AXI.
+The run includes a counter clear with a step in the same cycle. Every
+counter shares one generate body of the RTL, so ``EVENTS`` alone also walks
+a zero through all 32 bits: from ``0xFFFFFFFF`` with bit ``k`` cleared, one
+step must read one more.
 
-``tests/check_eco1_mutants`` plants six mutants of the new enable logic in
-copies of the patched RTL, and the proof and the directed run must each
-fail on every one. The sign-off bench cannot catch them, because it never
-reaches the top value.
+``tests/check_saturation_mutants`` plants six mutants of the enable logic
+in copies of ``rdv_counters.v``, and the proof and the directed run must
+each fail on every one. All three run in CI.
 
-The ECO stage, both sign-off runs and the tests are recorded as run R28.
+15.2 Mutants of the sign-off bench
+----------------------------------
+
+The sign-off mutation check draws its mutants from the whole RTL, and a
+mutant in the terms that stop a counter at the top value ("count is not
+all ones", "high half is not all ones") differs from the RTL only after
+2^32 steps, which the sign-off bench cannot reach (design review, S-2).
+Such a survivor is listed here with the proof and the directed run, which
+kill it. The draw of the top's sign-off, with its default seed, holds no
+mutant in those terms: its two mutants of ``rdv_counters`` (the sweep
+stamp's gate and ``cycle_now``) were caught, and its three survivors are
+those of releases 1.0 to 1.2 (``start0[9]`` in the merge, ``buffer_hit0``
+and the dead-entry match in the scanner). It scored 93.3% on all logic
+against a bar of 85% and 95% on control logic against 70%.
+
+Two further draws, with seeds 1 and 2, were run to test the premise. Each
+drew one mutant in the counters' enables (the high gate's enable term of
+counter 2 held at 1, and ``rst_n`` held at 0 in counter 2's low-gate
+enable), and the bench caught both. Planted by hand in copies of the RTL,
+both also failed the proof (``top_hold`` and ``idle_hold``) and the
+directed run. Those two draws scored 73.3% and 83.3% on all logic, under
+the 85% bar, with survivors in the scanner, the activity bits, the merge,
+the reset synchronizer and ``length_valid`` of the counters, so the
+mutation score of the top depends on the draw.
+
+16. Spare cells
+===============
+
+Both levels carry spare cells, so that a fix after masks can be
+metal-only: the same cells in the same places, fill too, and new wiring on
+the metal layers. Spares are placed in clusters of the cells below, all
+RVT cells of at least x1 from the approved list, with the exempt tie cell.
+
+==========  =========================  =====  ==================================
+Name        Cell                       Count  Use
+==========  =========================  =====  ==================================
+``inv``     ``INVx2_ASAP7_75t_R``      2      inversion, a small repeater
+``buf``     ``BUFx4f_ASAP7_75t_R``     2      repeater, delay for hold
+``nand``    ``NAND2x1_ASAP7_75t_R``    2      two-input logic
+``nor``     ``NOR2x1_ASAP7_75t_R``     2      two-input logic
+``and``     ``AND2x2_ASAP7_75t_R``     1      gating a term
+``or``      ``OR2x2_ASAP7_75t_R``      1      adding a term
+``aoi``     ``AOI22x1_ASAP7_75t_R``    1      two-way select
+``oai``     ``OAI22x1_ASAP7_75t_R``    1      two-way select
+``xor``     ``XOR2x1_ASAP7_75t_R``     1      polarity, compare
+``flop``    ``SDFHx1_ASAP7_75t_R``     1      a state bit
+``tie``     ``TIELOx1_ASAP7_75t_R``    1      ties every input of the cluster
+==========  =========================  =====  ==================================
+
+A cluster takes two rows of 3.456 um and 1.75 um2. Every input of the
+cluster, the flop's clock, ``SE``, ``SI`` and ``D`` included, is on the
+cluster's tie net, and every output is left open. The gates, the tie cell
+and the tie net are dont_touch. The flop is not, because a dont_touch flop
+stops the tree builder; with its clock tied low it is on no clock tree and
+in no scan chain. Cluster ``NN`` holds the instances ``spare_NN_inv0``,
+``spare_NN_inv1``, ``spare_NN_buf0`` and so on to ``spare_NN_tie0``, on the
+net ``spare_NN_lo``. Spares are not in the synthesized netlist, and the
+equivalence and RTL checks see them as logic that drives nothing.
+
+16.1 Placement
+--------------
+
+The layout stage ``flow/spares.tcl`` places the clusters after global
+placement and the scan stitching, before detailed placement and the clock
+tree. It queries the placement rows for free runs of sites, clear of the
+fixed cells, of every macro with its halo and of every placement blockage,
+and puts each cluster on the nearest two-row run to its centre, on the
+site grid. Clusters are FIRM, so the detailed placer moves logic off them
+and later legalization leaves them in place.
+
+In a slice the centres lie on a grid of 33.3 um by 33 um whose first row
+lies in the band under the record banks at the spine edge, which gives
+nine clusters. Where a centre falls on a macro or a blockage the cluster
+takes the nearest free run, so two clusters stand below the metadata
+banks. At the top the centres lie along the spine, ten of them at 48.6 um.
+Both levels then add one cluster beside the register farthest from every
+cluster, for as long as that register is more than 25 um away. A register
+that global placement left over a slice is taken at the nearest point of a
+row, where the detailed placer will put it. In release 1.3 this added five
+clusters at the top, beside the AXI slave (two), the AXI reset synchronizer
+in the channel between the third and fourth columns, the counters in the
+east strip and the ingress, and none in the slice.
+
+16.2 Figures
+------------
+
+The project's spare report (``make spare-report``, ``scripts/spare_report.py``)
+reads each routed level and fails unless every cluster is complete, on its
+tie net and unconnected at its outputs, the cluster count is as expected,
+and every register lies within the level's limit of a spare of each kind.
+Distances run from centre to centre. The limit is 25 um in the slice, half
+the diagonal of its grid and half a cluster's width, and 28 um at the top,
+the reach of 25 um with 3 um for half a cluster and the moves of detailed
+placement. The figures of run R30 are given below.
+
+===================================  ===================  ===================
+Item                                 ``rdv_slice``        ``rdv_top``
+===================================  ===================  ===================
+clusters                             9                    15
+spare cells                          135                  225
+spare area                           15.75 um2            26.24 um2
+share of the level's cell area       1.00%                2.77%
+registers measured                   1,936                1,117
+largest distance, over the kinds     20.89 to 21.69 um    24.34 to 24.81 um
+95th percentile, over the kinds      17.11 to 17.39 um    22.12 to 22.46 um
+routed utilization, spares counted   55.9%                not judged
+===================================  ===================  ===================
+
+The slice's routed utilization of 55.9% is within its band of 54% plus or
+minus 2 points with 0.1 point to spare (release 1.1: 55.6%). The nine
+clusters take 0.17 points of it.
+
+16.3 Metal-only fixes
+---------------------
+
+A fix that uses a spare moves its inputs from the tie net to the nets it
+needs and wires its output, on the metal layers alone. A gate whose input
+stays unused keeps it on the tie net. The flop's clock is taken from a
+nearby leaf net of its clock tree, and its ``SE`` from the nearest
+``scan_en`` buffer, and its ``SI`` and output are put into the nearest
+chain, so that it shifts like every other register. A fix is signed off
+with a frozen table that keeps ``base_layers`` against the released
+layout.
