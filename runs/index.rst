@@ -47,6 +47,7 @@ R26   both        5d7250e    sign-off       +18.9     0         +12.6      --   
 R27   both        180eee0    release        +18.9     0         +12.6      --        0      release 1.1, PASS, both grades
 R28   eco1 top    1deb114    sign-off       +18.6     0         +12.8      --        0      ECO, 72 cells, PASS both grades
 R29   both        d2e5daa    release        +18.6     0         +12.8      --        0      release 1.2, PASS, both grades
+R30   both        82417e4    sign-off       +26.4     0         +10.2      --        0      spare base, PASS, both grades
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
@@ -58,6 +59,9 @@ the release 1.0 layout.
 
 The RTL is frozen at commit ``72a8906``. Runs R10 to R14 ran that RTL, and
 a later change to ``rtl/`` needs a reason from a report, a review or a
-failing test, written in its commit message. From R28 on, the top is the
-ECO top of ``eco1``, built from release 1.1's routed top and the patched
-copy of the RTL, and its row gives the ECO top's figures.
+failing test, written in its commit message. In R28 and R29 the top is
+the ECO top of ``eco1``, built from release 1.1's routed top and the
+patched copy of the RTL, and their rows give the ECO top's figures. From
+R30 on, both levels are release 1.3's new base with spare cells, whose
+RTL holds the saturating counters, and the row gives the slice's figures
+at 1.0 GHz, its tightest.
