@@ -274,8 +274,9 @@ edges as below. Each group is spread evenly over the free tracks of its
 span. Buses run from bit 0 upward, so bit 0 lies at the south end of a west
 or east group and at the west end of a north group. The spans were read
 from the routed DEF of commit ``acb0349`` (run R22) with
-``scripts/pin_groups.py``. Release 1.1 keeps every pin shape, as ``make
-check-dropin`` checks against the records in ``doc/pins``.
+``scripts/pin_groups.py``. Releases 1.1 to 1.3 keep every pin shape, as
+sign-off's frozen check confirms against release 1.0's layout in
+``signoff/release_1.0``.
 
 =====================  =====  ====================  ==================================================  ====
 Edge                   Layer  Span (um)             Order                                               Pins
