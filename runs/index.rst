@@ -48,6 +48,7 @@ R27   both        180eee0    release        +18.9     0         +12.6      --   
 R28   eco1 top    1deb114    sign-off       +18.6     0         +12.8      --        0      ECO, 72 cells, PASS both grades
 R29   both        d2e5daa    release        +18.6     0         +12.8      --        0      release 1.2, PASS, both grades
 R30   both        82417e4    sign-off       +26.4     0         +10.2      --        0      spare base, PASS, both grades
+R31   both        a5063a6    release        +26.4     0         +10.2      --        0      release 1.3, PASS, both grades
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
