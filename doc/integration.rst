@@ -31,7 +31,11 @@ known and left open.
 
 Release 1.2 is the slices of release 1.1 with a top changed by one
 functional ECO, in which the word counters saturate. Section 11 gives what
-it changes for software and for integration.
+it changes for software and for integration. Release 1.3, commit
+``a5063a6``, is a new layout of both levels with release 1.2's function
+and spare cells (section 12). The figures of sections 2 to 10 are
+release 1.1's unless they name a later run, and section 12 gives release
+1.3's main figures, from its sign-off run R30 and release run R31.
 
 2. Hand-off views
 =================
@@ -206,8 +210,8 @@ Copy                 Damage                                                 Refu
 --------------------
 
 ``make views`` copies the ``report.json`` of each level at each grade
-(``rdv_slice``, ``rdv_top_eco1``, ``rdv_slice_1ghz``, ``rdv_top_eco1_1ghz``
-in release 1.2, whose top is the ECO top) and the
+(``rdv_slice``, ``rdv_top``, ``rdv_slice_1ghz``, ``rdv_top_1ghz``; in
+release 1.2 the top's were ``rdv_top_eco1`` and ``rdv_top_eco1_1ghz``) and the
 project checks' ``summary.txt`` from ``build/signoff`` into
 ``build/views/signoff`` and compares the files that each report judged
 with the build. ``make views RELEASE=1`` fails unless all four reports are
@@ -714,3 +718,20 @@ README show. The slice's scan budgets are 784 ps in and 800 ps out at both
 grades (section 6.2), which concerns only a top that instantiates the
 slice; the top's scan ports keep their 500 ps budget.
 
+12.3 Figures
+------------
+
+The main figures of release 1.3 are given below, from run R30 on the same
+layout bytes that the release run R31 built. The README holds the full
+table of targets and results.
+
+=====================================  ===========================  ===========================
+Item                                   900 MHz                      1.0 GHz
+=====================================  ===========================  ===========================
+slice setup SS / hold FF               +63.9 / +10.2 ps             +26.4 / +10.2 ps
+top setup SS / hold FF, slice views    +154.9 / +13.8 ps            +43.9 / +13.8 ps
+flat setup SS / hold FF                +180.1 / +5.6 ps             +69.1 / +5.6 ps
+clk_axi against clk, SS / FF           -5.7 / -0.7 ps               same
+static IR drop, slice / top            0.111% / 1.58%               0.123% / 1.75%
+power at TT, slice / block             19.73 / 160.23 mW            21.89 / 177.76 mW
+=====================================  ===========================  ===========================
