@@ -35,6 +35,7 @@ $(STAMP_DIR)/%.sha256: % .FORCE
 include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
+include eco/eco2.mk
 
 SIGNOFF ?= signoff
 LEVELS  := rdv_slice rdv_top
