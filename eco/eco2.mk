@@ -30,3 +30,95 @@ eco2-rtl: $(ECO2_DIR)/rtl/applied
 
 # Synthesis, proof and simulation of the patched RTL
 include tools/eco2.mk
+
+# ----------------------------------------------------------------------------
+# Feasibility and patch
+# ----------------------------------------------------------------------------
+# Base nets of the needed terms by exact function, the gates left to build
+# mapped onto spares, and the patched target proved equal to the new netlist's
+ECO2_BASE := build/rdv_top
+ECO2_LIBERTY := 'build/view/lib/SS/*.lib'
+
+$(ECO2_TOP)/patch.lst: $(ECO2_TOP)/synth/synth.v $(ECO2_BASE)/final.odb $(call stamp,eco/eco2_patch.py eco/netfunc.py)
+	$(PYTHON) eco/eco2_patch.py --liberty $(ECO2_LIBERTY) --base $(ECO2_BASE)/final.v --base-def $(ECO2_BASE)/final.def \
+	    --new $< --out $(@D) > $(@D)/patch.log 2>&1 || { tail -n 30 $(@D)/patch.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(@D)/patch.log
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO stage
+# ----------------------------------------------------------------------------
+# The netlist edits on the base database, routing of the changed nets with
+# all other wiring held, the splice into the patched DEF, and the ECO top's
+# database, netlist and parasitics.  No cell is added, removed, moved or
+# resized, and nothing repairs timing.
+ECO2_LAYERS := ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M5
+eco2_stage = DESIGN=rdv_top BUILD_DIR=$(ECO2_TOP) $(PNR_PIN) $(PNR) $(PNR_FLAGS) eco/$(1).tcl > $(ECO2_TOP)/$(1).log 2>&1 || \
+             { tail -n 30 $(ECO2_TOP)/$(1).log; exit 1; }
+
+$(ECO2_TOP)/connect.def: $(ECO2_TOP)/patch.lst $(ECO2_BASE)/final.odb $(call stamp,eco/eco2_connect.tcl $(LAYOUT_COMMON))
+	ECO_BASE_ODB=$(ECO2_BASE)/final.odb ECO_PATCH=$< $(call eco2_stage,eco2_connect)
+	@grep -E '^(dont_touch|changed nets)' $(ECO2_TOP)/eco2_connect.log
+
+$(ECO2_TOP)/route.def: $(ECO2_TOP)/connect.def $(call stamp,eco/eco2_route.tcl)
+	$(ECO2_LAYERS) $(call eco2_stage,eco2_route)
+	@grep -E '^(held nets|router violations)' $(ECO2_TOP)/eco2_route.log
+
+$(ECO2_TOP)/final.def: $(ECO2_TOP)/route.def $(call stamp,eco/def_splice.py)
+	$(PYTHON) eco/def_splice.py --patched $(ECO2_TOP)/connect.def --routed $< --changed $(ECO2_TOP)/changed_nets.txt \
+	    --base $(ECO2_BASE)/final.def --out $@
+
+$(ECO2_TOP)/final.odb: $(ECO2_TOP)/final.def $(call stamp,eco/eco2_final.tcl)
+	$(call eco2_stage,eco2_final)
+	@grep -E '^dont_touch' $(ECO2_TOP)/eco2_final.log
+
+$(ECO2_TOP)/final.v $(ECO2_TOP)/final.spef: $(ECO2_TOP)/final.odb
+	@test -f $@
+
+$(ECO2_TOP)/final.gds: $(ECO2_TOP)/final.def build/rdv_slice/final.gds build/rdv_slice/rdv_slice.lef \
+                       $(call stamp,scripts/gds_merge.py)
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --lef-list $(VIEW_LEF_LIST) --lef build/rdv_slice/rdv_slice.lef \
+	    --platform $(FLOW_HOME)/platforms/asap7 $(addprefix --gds ,$(CELL_GDS)) --gds build/rdv_slice/final.gds \
+	    --out $@ > $(ECO2_TOP)/gds.log 2>&1 || { tail -n 30 $(ECO2_TOP)/gds.log; exit 1; }
+
+.PHONY: eco2-patch eco2-route eco2-gds
+eco2-patch: $(ECO2_TOP)/patch.lst
+eco2-route: $(ECO2_TOP)/final.odb
+eco2-gds: $(ECO2_TOP)/final.gds
+
+# ----------------------------------------------------------------------------
+# The new path at each grade, before and after
+# ----------------------------------------------------------------------------
+# Setup of read-data bit 1 at the slow corner and hold at the fast one, each
+# corner in a session of its own, on the base and on the ECO top
+ECO2_PATH := $(ECO2_TOP)/reports/path.txt
+$(ECO2_PATH): $(ECO2_TOP)/final.odb $(ECO2_BASE)/final.odb $(call stamp,eco/eco2_path.tcl constraints/rdv_top.func.sdc constraints/grades.sdc)
+	@mkdir -p $(@D); : > $@.tmp
+	for grade in $(GRADES); do \
+	    for corner in SS FF; do \
+	        for level in base eco2; do \
+	            dir=$$([ $$level = base ] && echo $(ECO2_BASE) || echo $(ECO2_TOP)); \
+	            DESIGN=rdv_top GRADE=$$grade TIMING_CORNER=$$corner PATH_ODB=$$dir/final.odb PATH_SPEF=$$dir/final.spef \
+	            PATH_LABEL=$$level PATH_REPORT=$(@D)/path_$${level}_$${grade}_$$corner.rpt \
+	            $(PNR_PIN) $(PNR) -threads 2 -no_splash -exit eco/eco2_path.tcl > $(@D)/path_$${level}_$${grade}_$$corner.log 2>&1 \
+	                || { tail -n 20 $(@D)/path_$${level}_$${grade}_$$corner.log; exit 1; }; \
+	            grep '^path ' $(@D)/path_$${level}_$${grade}_$$corner.log >> $@.tmp || exit 1; \
+	        done; \
+	    done; \
+	done
+	mv $@.tmp $@; cat $@
+
+.PHONY: eco2-path
+eco2-path: $(ECO2_PATH)
+
+# ----------------------------------------------------------------------------
+# Sign-off settings
+# ----------------------------------------------------------------------------
+# The ECO top takes release 1.3's implementation settings without their
+# files, and each grade's design file with the patched RTL; the committed
+# copies must match what the generator writes.
+.PHONY: eco2-settings check-eco2-settings
+eco2-settings:
+	$(PYTHON) eco/eco2_settings.py
+
+check-eco2-settings:
+	$(PYTHON) eco/eco2_settings.py --check
