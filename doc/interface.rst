@@ -405,7 +405,7 @@ Address    Name             Type  Reset           Function
 =========  ===============  ====  ==============  ===============================
 ``0x000``  ``ID``           RO    ``0x4E524456``  block identifier
 ``0x004``  ``CTRL``         RW    ``0x00000001``  bit 0 scanner enable, bit 1 counter clear (write 1, reads 0)
-``0x008``  ``STATUS``       RO    --              bit 0 memories cleared after reset
+``0x008``  ``STATUS``       RO    --              bit 0 memories cleared after reset, bit 1 ``SATURATED`` (section 7.3)
 ``0x00C``  ``TIMEOUT``      RW    ``0x00000010``  bits 15:0, timeout in ticks of 256 ``clk`` cycles
 ``0x010``  ``PATH_MASK``    RW    ``0x000000FF``  bits 7:0, paths in service
 ``0x014``  ``RETRY_LIMIT``  RW    ``0x00000003``  bits 2:0, resends before an abort
@@ -454,6 +454,49 @@ The outcomes where requests meet on one register are these.
 * A configuration change applies to every slice within 4 ``clk`` cycles of
   the write. An entry already in a pending list keeps the path search it
   started with.
+
+7.3 Status
+----------
+
+``STATUS`` holds the two fields below. Its other bits read 0.
+
+===========  ================================================================
+Bits         Field
+===========  ================================================================
+``[1]``      ``SATURATED``, 1 while any word counter holds ``0xFFFFFFFF``
+``[0]``      memories cleared after reset
+===========  ================================================================
+
+``SATURATED`` reads 1 while any of the five word counters, ``EVENTS``,
+``COMPLETIONS``, ``DROPS``, ``RESENDS`` and ``ABORTS``, holds
+``0xFFFFFFFF``, and 0 otherwise. ``SWEEP_LAST`` and ``SWEEP_MAX`` have no
+part in it. A read returns the bit as it is at the edge at which the read
+is accepted, like every other field (section 7.2), so it agrees with the
+five counters at that edge.
+
+The bit has no state of its own and follows the counters. A saturated
+counter holds its value until a counter clear (``CTRL`` bit 1) or
+``rst_n``, so ``SATURATED`` holds until then as well. A counter clear
+returns it to 0 at the edge at which the clear applies, and ``rst_n``
+returns it to 0 with the counters. ``rst_axi_n`` alone does not change it.
+
+The bit is new in release 1.4. Earlier releases read bit 1 as 0, whatever
+the counters hold, as given below.
+
+=============  ==============================  ==========================
+Release        Word counter at ``0xFFFFFFFF``  ``STATUS`` bit 1
+=============  ==============================  ==========================
+1.0, 1.1       wraps to zero at the next step  reads 0
+1.2, 1.3       holds (saturates)               reads 0
+1.4 and later  holds (saturates)               ``SATURATED``
+=============  ==============================  ==========================
+
+Nothing in the block's registers tells release 1.4 from release 1.3: ``ID``
+reads the same, and bit 1 reads 0 on both while no counter is saturated.
+Software must therefore take the release from the chip's own revision, and
+use ``SATURATED`` only on parts that the revision identifies as release
+1.4 or later. On earlier parts a driver finds a saturated counter by
+reading the five counters.
 
 8. Ordering of events
 =====================
