@@ -1640,4 +1640,227 @@ nearby leaf net of its clock tree, and its ``SE`` from the nearest
 ``scan_en`` buffer, and its ``SI`` and output are put into the nearest
 chain, so that it shifts like every other register. A fix is signed off
 with a frozen table that keeps ``base_layers`` against the released
-layout.
+layout. The ECO of section 17 is such a fix.
+
+17. Metal-only ECO eco2
+=======================
+
+Release 1.4 adds one status bit, ``STATUS`` bit 1 (``SATURATED``), which
+reads 1 while any of the five word counters holds ``0xFFFFFFFF``
+(interface specification, section 7.3). One read then tells a driver
+whether a count has stopped. The change is the ECO ``eco2``, made on
+release 1.3's masks with the metal and via layers alone. Bit 0 and the
+other 30 bits of ``STATUS``, every other register, the ports, pins, pin
+order, outline, slices, rates, the 9-cycle latency, the port budgets and
+the limits of both grades are those of release 1.3.
+
+17.1 Frozen design and patch
+----------------------------
+
+Release 1.3 (commit ``a5063a6``) is the frozen design. Its RTL,
+constraints, layout scripts and sign-off configurations stay as they are,
+and ``make`` rebuilds its routed databases byte for byte. The change is
+held as a patch (``eco/eco2.patch``), which ``make eco2-rtl`` applies to a
+copy of the RTL in the build folder. The build fails if the patch no
+longer applies. It changes the three modules below.
+
+=================  ===============  ==============================================================
+Module             Instance         Change
+=================  ===============  ==============================================================
+``rdv_counters``   ``u_counters``   new output ``saturated``, the OR of the five counters'
+                                    all-ones terms
+``rdv_axi_slave``  ``u_axi_slave``  new input ``reg_saturated``, bit 1 of the ``STATUS`` read value
+``rdv_top``        --               the wire ``counters_saturated`` between the two instances
+=================  ===============  ==============================================================
+
+The register block of section 5.1 is two modules. ``rdv_regs`` holds the
+core-domain configuration, and ``rdv_axi_slave`` is the AXI4-Lite slave,
+which holds the read multiplexer. ``u_counters`` and ``u_axi_slave`` are
+both instances of ``rdv_top``, so the new wire crosses no other module
+(design review, M-4). ``make eco2-synth`` synthesizes the patched RTL with
+the top's frozen synthesis script and settings.
+
+17.2 Logic
+----------
+
+Each word counter already forms two terms for its clock-gate enables
+(section 5.4). ``&low`` is true when its low half holds all ones, and
+``&high`` when its high half does. Their AND is true only at
+``0xFFFFFFFF``. The new logic is given below, where ``k`` runs over the
+counters from ``EVENTS`` (0) to ``ABORTS`` (4).
+
+==================  ============================================  ======================================
+Signal              Function                                      Place
+==================  ============================================  ======================================
+``at_top[k]``       ``&low[k] & &high[k]``                        each counter of ``u_counters``
+``saturated``       OR of ``at_top[0]`` to ``at_top[4]``          ``u_counters``
+STATUS select       ``axi_araddr[11:2] == 2``                     read multiplexer of ``u_axi_slave``
+read-data bit 1     bit 1 of release 1.3's multiplexer OR         D input of ``read_data[1]``
+                    (STATUS select AND ``saturated``)
+==================  ============================================  ======================================
+
+The select decodes word 2 of the read address alone, so only a
+``STATUS`` read carries the bit. Release 1.3's multiplexer gives 0 in
+bit 1 for ``STATUS``, so the OR ahead of the read-data register gives the
+patched value there and leaves every other address and every other bit as
+they were.
+
+The read-data register is clocked by ``clk_axi`` and loads at the edge at
+which the read is accepted, from counter flops clocked by ``clk``. The new
+path therefore crosses from ``clk`` to ``clk_axi`` in one core period, as
+the existing counter reads do, and is timed with them.
+
+17.3 Spare cells of the change
+------------------------------
+
+The ECO stage starts from release 1.3's routed top and changes the cone of
+one output, the D input of ``read_data[1]``. The cone is taken from the
+synthesized netlist of the patched RTL and matched by exact function over
+the registers and ports that both netlists share. A base net that has a
+needed function is reused: each counter's two all-ones terms, and the
+STATUS select where a net of the routed top has it. The rest of the cone
+is mapped onto named spare cells (section 16) of the top's nearest
+clusters. The counters and the AXI slave lie in the east strip, where
+release 1.3 placed clusters beside both (section 16.1).
+
+With the STATUS select found as a net, the function maps onto the spare
+kinds as below, seven gates in all. A cluster holds one AOI22 and one
+AND2, so the mapping takes two clusters. Where no net has the select, its
+decode is mapped onto spares as well.
+
+====  ==========  ===================================================  =====================================
+Gate  Spare kind  Inputs                                               Output
+====  ==========  ===================================================  =====================================
+1     ``aoi``     ``&low`` and ``&high`` of counters 0 and 1           neither counter 0 nor 1 at the top
+2     ``aoi``     ``&low`` and ``&high`` of counters 2 and 3           neither counter 2 nor 3 at the top
+3     ``nand``    ``&low`` and ``&high`` of counter 4                  counter 4 not at the top
+4     ``and``     gates 1 and 2                                        no counter from 0 to 3 at the top
+5     ``nand``    gates 4 and 3                                        ``saturated``
+6     ``and``     gate 5 and the STATUS select                         the term of bit 1
+7     ``or``      gate 6 and bit 1 of release 1.3's multiplexer        D input of ``read_data[1]``
+====  ==========  ===================================================  =====================================
+
+The stage takes spares of the nearest clusters, and another choice where
+a path fails, so the cells it takes may differ from this mapping. It
+writes the spares that it used, each with its cluster, to a list, which
+the project's spare report reads (section 16.2).
+
+17.4 Metal-only rules
+---------------------
+
+The stage keeps every cell and the fill, so that release 1.3's base layers
+are used unchanged. Its rules are these:
+
+* The spares used lose their dont_touch, and no other cell does, because
+  the router refuses to change a pin of a dont_touch instance (design
+  review, M-3).
+* Each input that a spare uses leaves its cluster's tie net. An input left
+  unused stays on it.
+* Only the changed nets are routed. Every cell, the fill and all other
+  wiring are held.
+* No cell is added, removed, moved or resized, and no repair that would
+  do so runs.
+* A failing path is fixed by another choice of spares or nets, and a hold
+  miss by a spare buffer.
+
+The spare report then checks the routed ECO top against the stage's list:
+every used spare is connected, every other spare is complete and on its
+tie net, and the distances from the registers are measured over the spares
+that remain.
+
+17.5 Tests
+----------
+
+The sign-off bench never brings a counter to its top value, so it reads
+``SATURATED`` as 0 and is not the test of this change. The change is
+tested by two proofs and a directed simulation of the patched RTL, and the
+equivalence and RTL checks of sign-off carry the result to the ECO
+netlist.
+
+The two proofs are given below. Any other outcome of a proof, a time-out
+or an undecided engine included, fails.
+
+=============  =================================================================
+Proof          Property
+=============  =================================================================
+status bit     bit 1 of a ``STATUS`` read equals the OR of the five counters at
+               ``0xFFFFFFFF`` at the edge at which the read is accepted
+miter          every other read, at every other address and in every other
+               bit of ``STATUS``, equals that of release 1.3's read path from
+               the same state
+=============  =================================================================
+
+The status bit proof must be refuted on release 1.3's RTL, where bit 1
+reads 0. The miter closes the gap of a test that reads ``STATUS`` alone,
+which a patch that sets bit 1 of every read would pass (design review,
+M-1).
+
+The directed simulation runs the patched top's RTL outside the sign-off
+bench. It presets each counter in turn at the values below, counts into
+saturation with events and timeouts, and reads every register before and
+after. A preset with one half all ones must read ``SATURATED`` as 0,
+because a term that looks at one half alone reads it as 1 there (design
+review, M-2).
+
+==========================  ==================  ==================
+Preset                      All-ones half       ``SATURATED``
+==========================  ==================  ==================
+``0xFFFEFFFF``              low                 0
+``0xFFFF0000``              high                0
+just below ``0xFFFFFFFF``   high                0, then 1
+==========================  ==================  ==================
+
+The run then clears the counters, and reads again in the first cycle in
+which a read is accepted after ``rst_n`` alone, after ``rst_axi_n`` alone
+and after both end. Bit 1 must read 1 after ``rst_axi_n`` alone while a
+counter is saturated, and 0 after a clear or ``rst_n``.
+
+The mutants below are planted in copies of the patched RTL. On each one a
+proof must be refuted and the directed run must fail.
+
+==========================  ==============================================================
+Mutant                      Change
+==========================  ==============================================================
+counter left out            one counter's term is missing from the OR
+low half only               a counter's term is ``&low`` alone
+high half only              a counter's term is ``&high`` alone
+address select dropped      the term is ORed into bit 1 of every read
+address select widened      the select ignores an address bit, so another address
+                            carries the term as well
+bit moved                   the term is read in another bit of ``STATUS``
+term inverted               bit 1 reads the complement of ``saturated``
+==========================  ==============================================================
+
+The sign-off mutation check draws its mutants from the whole patched RTL.
+Because the bench never saturates a counter, a mutant drawn in the new
+term can survive it. Such a mutant is listed here with the proofs and the
+directed run that kill it.
+
+17.6 Sign-off
+-------------
+
+The ECO top is signed off at both grades, in the configurations below.
+Each includes a locked limits file of its own name, which includes the
+released top's limits of its grade unchanged.
+
+=======================  =========  ======================================
+Configuration            Grade      Limits
+=======================  =========  ======================================
+``rdv_top_eco2``         900 MHz    those of ``rdv_top``, unchanged
+``rdv_top_eco2_1ghz``    1.0 GHz    those of ``rdv_top_1ghz``, unchanged
+=======================  =========  ======================================
+
+Each configuration holds a frozen table whose start is release 1.3's
+routed top. It keeps the ports, pins, pin order, outline and clock tree,
+and the base layers, which are the same cells in the same places, fill
+too. Every metal and via layer that the change does not need is held
+whole. The ECO's own goals on the frozen check's figures are set in the
+configuration before its first run, not in the locked files: 0 cells
+added, removed, moved and resized, and a bound on the nets rerouted. The
+equivalence check compares the ECO netlist with the netlist of ``make
+eco2-synth``, and the RTL check compares it with the patched RTL, both
+register by register.
+
+Release 1.4 is signed off in four configurations: release 1.3's slice
+configurations, ``rdv_slice`` and ``rdv_slice_1ghz``, unchanged, and the
+two of the ECO top above.
