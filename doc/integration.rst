@@ -36,6 +36,8 @@ it changes for software and for integration. Release 1.3, commit
 and spare cells (section 12). The figures of sections 2 to 10 are
 release 1.1's unless they name a later run, and section 12 gives release
 1.3's main figures, from its sign-off run R30 and release run R31.
+Release 1.4 adds one status bit to release 1.3 by a metal-only ECO of the
+top (section 13).
 
 2. Hand-off views
 =================
@@ -735,3 +737,67 @@ clk_axi against clk, SS / FF           -5.7 / -0.7 ps               same
 static IR drop, slice / top            0.111% / 1.58%               0.123% / 1.75%
 power at TT, slice / block             19.73 / 160.23 mW            21.89 / 177.76 mW
 =====================================  ===========================  ===========================
+
+13. Release 1.4
+===============
+
+Release 1.4 is the slices of release 1.3 and a top changed by the
+metal-only ECO ``eco2`` (specification, section 17). The ECO is made on
+release 1.3's routed top with the metal and via layers alone. The cells,
+their places and the fill are those of release 1.3, and a few of its spare
+cells are wired into the read path of the AXI slave.
+
+13.1 Software
+-------------
+
+``STATUS`` bit 1, ``SATURATED``, reads 1 while any of the five word
+counters holds ``0xFFFFFFFF`` (interface specification, section 7.3). It
+holds until a counter clear (``CTRL`` bit 1) or ``rst_n``, and
+``rst_axi_n`` alone leaves it as it is. A driver can read ``STATUS`` to
+learn whether any count has stopped, and clear the counters to count on,
+with the loss of counts that section 11.1 describes. Every other bit of
+``STATUS`` and every other register read as in release 1.3.
+
+Releases 1.0 to 1.3 read bit 1 as 0, and nothing in the block's registers
+tells release 1.4 from release 1.3. The bit may therefore be used only on
+parts that the chip's own revision identifies as release 1.4 or later. On
+earlier parts the driver reads the five counters.
+
+13.2 Integration
+----------------
+
+Nothing changes at the pins. The ports, the pin shapes, their edges and
+order, the outline, the bumps, the constraints, the port budgets and the
+limits of both grades are those of release 1.3. The slice views are
+release 1.3's, under its slice configurations ``rdv_slice`` and
+``rdv_slice_1ghz``.
+
+The top's views are new, because its wiring is: the GDS, the DEF, the
+netlist, the SPEF and the Liberty models. Its LEF is written again from
+the ECO top, with the pins and outline of release 1.3. The top is signed
+off at both grades in the configurations ``rdv_top_eco2`` (900 MHz) and
+``rdv_top_eco2_1ghz`` (1.0 GHz), under the released top's limits of each
+grade. Each checks that the ports, pins, pin order, outline, base layers
+and clock tree are those of release 1.3's routed top. A netlist
+comparison or an LVS at chip level sees the spares that the ECO used as
+logic of the read path, and the other spares as before (section 12.1).
+
+13.3 Earlier releases
+---------------------
+
+Each release is built from its own commit, in a clean clone with an empty
+build folder, by ``git checkout`` of the commit and ``make release``. The
+commits are given below.
+
+=========  ===========  ====================================================
+Release    Commit       Content
+=========  ===========  ====================================================
+1.0        ``c26dacd``  900 MHz layout of the wrapping counters
+1.1        ``180eee0``  one layout of both levels at both grades
+1.2        ``d2e5daa``  release 1.1's top with the ECO ``eco1``
+1.3        ``a5063a6``  new base layout with spare cells
+=========  ===========  ====================================================
+
+CI fails one of its 38 steps on commit ``a5063a6``, the spare report's
+fault test. Commit ``51443f1`` mends that test and changes no other
+file.
