@@ -654,3 +654,74 @@ that the feedback from the count through the clock gate forms no loop, and
 that the top's clock-gate enables, with +103.4 ps of setup slack at 1.0 GHz
 in run R26, had room for the deeper cones. The ECO stage left them at
 +33.6 ps at 1.0 GHz (run R28).
+
+5. Metal-only ECO eco2
+======================
+
+A review of the plan of release 1.4, the metal-only ECO ``eco2`` that adds
+``STATUS`` bit 1 (``SATURATED``), gave the cases M-1 to M-5. The ECO, its
+tests and its sign-off configurations, ``rdv_top_eco2`` and
+``rdv_top_eco2_1ghz``, are described in the specification, section 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M-1
+     - Tests that read only ``STATUS`` miss a patch that ORs ``SATURATED``
+       into bit 1 of every read. While ``RESENDS`` is saturated, a
+       ``TIMEOUT`` of ``0x100`` would read ``0x102``.
+     - serious
+     - A miter proof that every other read, at every other address and in
+       every other bit, equals release 1.3's from the same state, and a
+       directed run that reads every register while a counter is
+       saturated (specification, section 17.5).
+     - The miter proof, the directed run, and the planted mutants "address
+       select dropped" and "address select widened".
+   * - M-2
+     - A counter preset just below its top value already has its high half
+       all ones, so a mutant that takes the low half's term alone reads
+       ``SATURATED`` as the RTL does from that preset to the top value, and
+       survives.
+     - minor
+     - Presets at ``0xFFFEFFFF`` and ``0xFFFF0000``, where one half is all
+       ones and ``SATURATED`` must read 0 (specification, section 17.5).
+     - The directed run, and the planted mutants "low half only" and "high
+       half only".
+   * - M-3
+     - Every spare gate is dont_touch (specification, section 16), and the
+       router refuses to change a pin of a dont_touch instance, so no spare
+       can be wired.
+     - minor
+     - The ECO stage clears dont_touch on the spares it uses and on no
+       other cell (specification, section 17.4).
+     - The ECO stage's log, and the spare report with the stage's list of
+       used spares.
+   * - M-4
+     - The plan named a single register block for the read multiplexer. The
+       implementation splits that block into ``rdv_regs``, the core-domain
+       configuration, and ``rdv_axi_slave`` (``u_axi_slave``), the
+       AXI4-Lite slave that holds the read multiplexer.
+     - minor
+     - The patch changes ``rdv_counters``, ``rdv_axi_slave`` and
+       ``rdv_top``. ``u_counters`` and ``u_axi_slave`` are both instances
+       of ``rdv_top``, so the new wire crosses no other module
+       (specification, section 17.1).
+     - The patch applying in the build, and equivalence against the
+       patched RTL.
+   * - M-5
+     - Nothing in the block's registers tells release 1.4 from release 1.3.
+       ``ID`` reads the same, and bit 1 reads 0 on both while no counter is
+       saturated.
+     - minor
+     - The interface specification, section 7.3, states the revision rule:
+       the bit is used only on parts that the chip's own revision
+       identifies as release 1.4 or later, and on earlier parts the driver
+       reads the five counters.
+     - The interface specification, section 7.3, and the integration
+       notes, section 13.1.
