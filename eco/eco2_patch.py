@@ -65,6 +65,29 @@ def read_def(path):
     return places, masters
 
 
+def net_top_layers(path):
+    """The highest metal of each routed net of a DEF's NETS section."""
+    tops, name, inside = {}, None, False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                name = match.group(1).replace("\\", "")
+                tops[name] = 0
+            for layer in re.findall(r"(?:ROUTED|NEW) M(\d+)", line):
+                tops[name] = max(tops[name], int(layer))
+            for via in re.findall(r"VIA(\d)(\d)", line):
+                tops[name] = max(tops[name], int(via[1]))
+    return tops
+
+
 def spare_clusters(masters, places):
     """Spare gates by cluster: {cluster: {kind: [names]}} and each cluster's centre."""
     clusters = {}
@@ -145,7 +168,8 @@ KINDS = {
 # COUNTER.HALF[msb:lsb] is the AND of those bits of the counter's half, with
 # + for a net of that function and - for its complement.  Release 1.3's
 # netlist holds each counter's two all-ones terms in complement, so the
-# counters pair on OAI22s.  DROPS' high half is split into bytes there, and
+# counters pair on OAI22s.  The select's complement is routed up to M7, so
+# the select enters in true form.  DROPS' high half is split into bytes there, and
 # its low half's term is the end of the incrementer's ripple carry, the
 # latest of all, so it enters two gates from the register's input.
 RECIPE = [
@@ -154,7 +178,8 @@ RECIPE = [
     ("resends_aborts", "oai", ["RESENDS.low[15:0]-", "RESENDS.high[15:0]-",
                                "ABORTS.low[15:0]-", "ABORTS.high[15:0]-"]),
     ("four_below_top", "nor", ["events_completions", "resends_aborts"]),
-    ("status_four", "nor", ["STATUS.select-", "four_below_top"]),
+    ("four_at_top", "inv", ["four_below_top"]),
+    ("status_four", "and", ["STATUS.select+", "four_at_top"]),
     ("base_or_four", "or", ["BASE.read_bit1+", "status_four"]),
     ("status_drops_low8", "and", ["STATUS.select+", "DROPS.high[7:0]+"]),
     ("drops_high8", "inv", ["DROPS.high[15:8]-"]),
@@ -192,6 +217,7 @@ def main():
     parser.add_argument("--new", required=True, help="netlist synthesized from the patched RTL")
     parser.add_argument("--target", default="u_axi_slave.read_data[1]$_DFF_P_/D")
     parser.add_argument("--prefix", default="eco2")
+    parser.add_argument("--top-layer", default="M5", help="highest metal that the changed nets may use")
     parser.add_argument("--out", required=True, help="folder of the patch, feasibility and spare list")
     args = parser.parse_args()
 
@@ -205,6 +231,8 @@ def main():
     base = Design(read_netlist(args.base), cells)
     new = Design(read_netlist(args.new), cells)
     places, masters = read_def(args.base_def)
+    top_layers = net_top_layers(args.base_def)
+    top_layer = int(args.top_layer.lstrip("M"))
     os.makedirs(args.out, exist_ok=True)
     lines = []
 
@@ -284,8 +312,11 @@ def main():
 
     def pick(node):
         """The base net with the function, nearest its register sources'
-        side: the fewest buffers after the gate that computes it."""
-        found = [net for net in by_function.get(node, []) if driver_place(net) is not None]
+        side: the fewest buffers after the gate that computes it.  A net
+        that takes a new load is routed again whole, so one whose wiring
+        reaches above the change's top layer would change a held layer."""
+        found = [net for net in by_function.get(node, [])
+                 if driver_place(net) is not None and top_layers.get(net, 99) <= top_layer]
         if not found:
             return None
 
@@ -310,15 +341,20 @@ def main():
     say()
     say("Terms in release 1.3's routed netlist (exact function over the registers and ports;")
     say("+ a net of the function, - a net of its complement):")
-    say("  %-36s %-4s %-12s %-24s %s" % ("term", "sign", "net", "driver", "place (um)"))
+    say("  %-36s %-4s %-12s %-24s %-16s %s" % ("term", "sign", "net", "driver", "place (um)", "top layer"))
 
     def report(label, node):
         shown = False
         for sign, function in (("+", node), ("-", negate(functions, node))):
             net = pick(function)
             if net:
-                say("  %-36s %-4s %-12s %-24s %s" % (label, sign, net, *describe(net)))
+                say("  %-36s %-4s %-12s %-24s %-16s M%d" % (label, sign, net, *describe(net), top_layers.get(net, 0)))
                 shown = True
+            else:
+                for other in sorted(by_function.get(function, [])):
+                    say("  %-36s %-4s %-12s %-24s %-16s M%d, above M%d: not used"
+                        % (label, sign, other, *describe(other), top_layers.get(other, 0), top_layer))
+                    shown = True
         if not shown:
             say("  %-36s %-4s %-12s" % (label, "", "none"))
 
@@ -328,7 +364,8 @@ def main():
         report("%s at 0xFFFFFFFF" % name, top[index])
     report("STATUS select", select)
     report("saturated (any counter)", saturated)
-    say("  %-36s %-4s %-12s %-24s %s" % ("read-data bit 1, base function", "+", base_d, *describe(base_d)))
+    say("  %-36s %-4s %-12s %-24s %-16s M%d" % ("read-data bit 1, base function", "+", base_d, *describe(base_d),
+                                                top_layers.get(base_d, 0)))
 
     # ------------------------------------------------------------------------
     # Gates and spares

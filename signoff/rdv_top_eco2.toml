@@ -29,8 +29,8 @@ layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only ECO on release 1.3's spare cells"
 
 # Targets of the ECO: no cell added, removed, moved or resized, and no more
-# nets rerouted than the patch changes.  Those are 26: the 10 outputs of the
-# spare gates, the 14 base nets that take a spare input (the base read-data
+# nets rerouted than the patch changes.  Those are 26: the 11 outputs of the
+# spare gates, the 13 base nets that take a spare input (the base read-data
 # bit among them, which also leaves the register), and the tie nets of the
 # two clusters used.  Three more allow a spare buffer on the new path for
 # hold: its input, its output and its cluster's tie net.
