@@ -122,3 +122,73 @@ eco2-settings:
 
 check-eco2-settings:
 	$(PYTHON) eco/eco2_settings.py --check
+
+# ----------------------------------------------------------------------------
+# Base
+# ----------------------------------------------------------------------------
+# Release 1.3's layout, rebuilt by make from its own files, is the start
+.PHONY: check-eco2-base
+check-eco2-base: build/rdv_slice/final.gds build/rdv_top/final.gds
+	grep -v '^#' eco/release_1.3.sha256 | sha256sum --check --strict -
+
+# ----------------------------------------------------------------------------
+# Views of the ECO top
+# ----------------------------------------------------------------------------
+# One session a corner, as the release's top
+$(ECO2_TOP)/rdv_top_%.lib: $(ECO2_TOP)/final.odb $(ECO2_TOP)/final.spef build/rdv_slice/rdv_slice_%.lib \
+                           $(call stamp,flow/abstract.tcl constraints/rdv_top.func.sdc constraints/grades.sdc)
+	DESIGN=rdv_top BUILD_DIR=$(ECO2_TOP) TIMING_CORNER=$* ABSTRACT_STAGE=final $(PNR_PIN) $(PNR) $(PNR_FLAGS) \
+	    flow/abstract.tcl > $(ECO2_TOP)/abstract_$*.log 2>&1 || { tail -n 30 $(ECO2_TOP)/abstract_$*.log; exit 1; }
+
+$(ECO2_TOP)/rdv_top.lef: $(ECO2_TOP)/rdv_top_SS.lib
+	@test -f $@
+
+.PHONY: eco2-views
+eco2-views: $(ECO2_TOP)/rdv_top.lef $(ECO2_TOP)/rdv_top_SS.lib $(ECO2_TOP)/rdv_top_TT.lib $(ECO2_TOP)/rdv_top_FF.lib
+
+# ----------------------------------------------------------------------------
+# Project checks of the ECO top
+# ----------------------------------------------------------------------------
+# The release's own checks, on the ECO's routed top with release 1.3's slices
+.PHONY: $(addprefix eco2-flat-timing-,$(GRADES)) eco2-scan-check-routed eco2-check-cells eco2-check-hold \
+        $(addprefix eco2-check-clock-balance-,$(GRADES)) eco2-check-floorplan eco2-spare-report \
+        $(addprefix eco2-check-port-budgets-,$(GRADES))
+
+$(addprefix eco2-flat-timing-,$(GRADES)): eco2-flat-timing-%: $(ECO2_TOP)/final.odb build/rdv_slice/final.odb $(VIEW)
+	GRADE=$* FLAT_DIR=$(ECO2_DIR)/flat/$* TOP_NETLIST=$(ECO2_TOP)/final.v TOP_SPEF=$(ECO2_TOP)/final.spef \
+	    PNR="$(PNR)" scripts/flat_timing
+
+eco2-scan-check-routed: build/rdv_slice/final.odb $(ECO2_TOP)/final.odb
+	SLICE_NETLIST=build/rdv_slice/final.v TOP_NETLIST=$(ECO2_TOP)/final.v WORK_DIR=$(ECO2_DIR)/scan_routed \
+	    SIM_SCAN=$(SCAN_SIM) SIM_THREADS=$(SCAN_THREADS) scripts/scan_shift_check
+
+eco2-check-cells: $(ECO2_TOP)/synth/synth.v $(ECO2_TOP)/final.def
+	@status=0; for file in $^; do scripts/check_cells --macro rdv_slice $$file || status=1; done; exit $$status
+
+eco2-check-hold: $(ECO2_TOP)/final.odb
+	PNR="$(PNR_PIN) $(PNR)" scripts/check_hold_buffers rdv_top $<
+
+$(addprefix eco2-check-clock-balance-,$(GRADES)): eco2-check-clock-balance-%: $(ECO2_TOP)/final.odb
+	GRADE=$* PNR="$(PNR_PIN) $(PNR)" scripts/check_clock_balance $<
+
+eco2-check-floorplan: $(ECO2_TOP)/final.def
+	OPENROAD="$(OPENROAD)" scripts/check_floorplan rdv_top $<
+
+$(addprefix eco2-check-port-budgets-,$(GRADES)): eco2-check-port-budgets-%: $(ECO2_TOP)/final.odb build/rdv_slice/final.odb
+	TOP_BUILD_DIR=$(ECO2_TOP) PNR="$(PNR_PIN) $(PNR) -no_splash" scripts/check_port_budgets measure $* \
+	    $(ECO2_DIR)/port_budgets/$*
+
+# Function of the ECO design under the release's bench and mutants
+.PHONY: bench-rdv_top_eco2 mutants-rdv_top_eco2
+bench-rdv_top_eco2: $(ECO2_DIR)/rtl/applied $(VIEW)
+	$(SIGNOFF) run signoff/rdv_top_eco2.toml --only lock,design,bench --out build/signoff/rdv_top_eco2.bench
+
+mutants-rdv_top_eco2: $(ECO2_DIR)/rtl/applied $(VIEW)
+	$(SIGNOFF) run signoff/rdv_top_eco2.toml --only lock,design,bench,mutants --out build/signoff/rdv_top_eco2.mutants
+
+# Picture of the ECO's area: used spares, other spares, the changed nets and
+# the read-data register
+doc/images/rdv_top_eco2.png: $(ECO2_TOP)/final.def $(call stamp,eco/eco2_picture.tcl)
+	DESIGN=rdv_top BUILD_DIR=$(ECO2_TOP) PICTURE_FILE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_splash eco/eco2_picture.tcl > $(ECO2_TOP)/picture.log 2>&1 || \
+	    { tail -n 20 $(ECO2_TOP)/picture.log; exit 1; }
