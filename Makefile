@@ -43,7 +43,9 @@ LEVELS  := rdv_slice rdv_top
 # One layout is signed off at two speed grades (constraints/grades.sdc):
 # each grade has its own sign-off configuration for each level.
 GRADES        := 900mhz 1ghz
-GRADE_CONFIGS := rdv_slice rdv_top rdv_slice_1ghz rdv_top_1ghz
+
+# Release 1.4 is release 1.3's slice and the eco2 top, at both grades
+RELEASE_CONFIGS := rdv_slice rdv_top_eco2 rdv_slice_1ghz rdv_top_eco2_1ghz
 
 # ----------------------------------------------------------------------------
 # Function
@@ -231,7 +233,7 @@ VIEW_CHECK_ENV = PNR="$(PNR_PIN) $(PNR)" PYTHON_EXE=$(PYTHON_EXE) \
 
 .PHONY: views check-views check-views-faults
 views: $(VIEW_FILES)
-	$(PYTHON) scripts/views_signoff.py --out $(VIEW_OUT)/signoff $(addprefix --level ,$(GRADE_CONFIGS)) \
+	$(PYTHON) scripts/views_signoff.py --out $(VIEW_OUT)/signoff $(addprefix --level ,$(RELEASE_CONFIGS)) \
 	    $(if $(filter 1,$(RELEASE)),--release)
 	cd $(VIEW_OUT) && sha256sum $(notdir $(VIEW_FILES)) $$(find signoff -type f | sort) > SHA256SUMS
 	@echo "views in $(VIEW_OUT), listed in $(VIEW_OUT)/SHA256SUMS"
@@ -244,23 +246,25 @@ check-views: views
 check-views-faults: views
 	$(VIEW_CHECK_ENV) tests/check_views_faults $(VIEW_OUT)
 
-# view_copies LEVEL: the level's routed views and models under their hand-off names
+# view_copies LEVEL FOLDER: the level's routed layout, views and models under
+# their hand-off names.  Release 1.4 hands off release 1.3's slice and the
+# eco2 top.
 define view_copies
-$(VIEW_OUT)/$(1).lef: build/$(1)/$(1).lef
+$(VIEW_OUT)/$(1).lef: $(2)/$(1).lef
 	@mkdir -p $$(@D); cp $$< $$@
-$(VIEW_OUT)/$(1)_%.lib: build/$(1)/$(1)_%.lib
+$(VIEW_OUT)/$(1)_%.lib: $(2)/$(1)_%.lib
 	@mkdir -p $$(@D); cp $$< $$@
-$(VIEW_OUT)/$(1)_%.spef: build/$(1)/final.spef
+$(VIEW_OUT)/$(1)_%.spef: $(2)/final.spef
 	@mkdir -p $$(@D); cp $$< $$@
+$(VIEW_OUT)/$(1).gds: $(2)/final.gds
+	@mkdir -p $$(@D); cp $$< $$@
+$(VIEW_OUT)/$(1).v: $(2)/final.odb
+	@mkdir -p $$(@D); cp $(2)/final.v $$@
+$(VIEW_OUT)/$(1).def: $(2)/final.odb
+	@mkdir -p $$(@D); cp $(2)/final.def $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call view_copies,$(level))))
-
-$(VIEW_OUT)/%.gds: build/%/final.gds
-	@mkdir -p $(@D); cp $< $@
-$(VIEW_OUT)/%.v: build/%/final.odb
-	@mkdir -p $(@D); cp build/$*/final.v $@
-$(VIEW_OUT)/%.def: build/%/final.odb
-	@mkdir -p $(@D); cp build/$*/final.def $@
+$(eval $(call view_copies,rdv_slice,build/rdv_slice))
+$(eval $(call view_copies,rdv_top,$(ECO2_TOP)))
 $(VIEW_OUT)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D); cp $< $@
 $(VIEW_OUT)/restricted_view.py: scripts/restricted_view.py
