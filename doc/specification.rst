@@ -1723,27 +1723,44 @@ is mapped onto named spare cells (section 16) of the top's nearest
 clusters. The counters and the AXI slave lie in the east strip, where
 release 1.3 placed clusters beside both (section 16.1).
 
-With the STATUS select found as a net, the function maps onto the spare
-kinds as below, seven gates in all. A cluster holds one AOI22 and one
-AND2, so the mapping takes two clusters. Where no net has the select, its
-decode is mapped onto spares as well.
+Release 1.3's routed netlist has a net for every needed term, most of them
+in complement. Each counter's "low half not all ones" and "high half not
+all ones" terms drive its clock-gate enables, and the ``STATUS`` select
+comes from the read multiplexer's decode. The high half of ``DROPS`` is the
+exception. Synthesis split it into bytes, so its two byte terms serve
+instead. A base net that takes a new load is routed again whole, so only
+nets whose wiring stays within M5 are used. The select's complement runs up
+to M7 and is left alone. The term of the low half of ``DROPS`` is the end
+of the incrementer's ripple carry, the latest of them, so it enters the
+mapping two gates from the register. The table below gives the mapping
+onto the spare kinds, eleven gates in all. It takes both ``OAI22``, both
+``AND2`` and both ``OR2`` cells of two clusters.
 
-====  ==========  ===================================================  =====================================
-Gate  Spare kind  Inputs                                               Output
-====  ==========  ===================================================  =====================================
-1     ``aoi``     ``&low`` and ``&high`` of counters 0 and 1           neither counter 0 nor 1 at the top
-2     ``aoi``     ``&low`` and ``&high`` of counters 2 and 3           neither counter 2 nor 3 at the top
-3     ``nand``    ``&low`` and ``&high`` of counter 4                  counter 4 not at the top
-4     ``and``     gates 1 and 2                                        no counter from 0 to 3 at the top
-5     ``nand``    gates 4 and 3                                        ``saturated``
-6     ``and``     gate 5 and the STATUS select                         the term of bit 1
-7     ``or``      gate 6 and bit 1 of release 1.3's multiplexer        D input of ``read_data[1]``
-====  ==========  ===================================================  =====================================
+====  ==========  ==================================================  ======================================
+Gate  Spare kind  Inputs                                              Output
+====  ==========  ==================================================  ======================================
+1     ``oai``     complements of both halves' terms, counters 0, 1    counter 0 or 1 at the top
+2     ``oai``     complements of both halves' terms, counters 3, 4    counter 3 or 4 at the top
+3     ``nor``     gates 1 and 2                                       none of counters 0, 1, 3, 4 at the top
+4     ``inv``     gate 3                                              one of them at the top
+5     ``and``     STATUS select, gate 4                               select AND one of them at the top
+6     ``or``      bit 1 of release 1.3's multiplexer, gate 5          base bit OR gate 5
+7     ``and``     STATUS select, ``DROPS`` high bits 7 to 0 all ones  select AND the lower byte
+8     ``inv``     ``DROPS`` high bits 15 to 8 not all ones            upper byte all ones
+9     ``nand``    gates 7 and 8                                       not (select AND high half all ones)
+10    ``nor``     gate 9, ``DROPS`` low half not all ones             select AND ``DROPS`` at the top
+11    ``or``      gates 6 and 10                                      D input of ``read_data[1]``
+====  ==========  ==================================================  ======================================
 
-The stage takes spares of the nearest clusters, and another choice where
-a path fails, so the cells it takes may differ from this mapping. It
-writes the spares that it used, each with its cluster, to a list, which
-the project's spare report reads (section 16.2).
+The stage's patch script (``eco/eco2_patch.py``) finds each input net by
+its exact function, tries every assignment of the gates to the clusters
+within 40 um of their inputs, and keeps the one with the least wire, the
+late nets of ``DROPS`` counted four times over. Before it writes the patch
+it proves that the patched D input has exactly the function of the
+synthesized patched netlist. It writes the spares that it used, each with
+its cluster and place, to a list, which the project's spare report reads
+(section 16.2). The feasibility listing, the gates' clusters and the
+timing of the new path are given in the run record.
 
 17.4 Metal-only rules
 ---------------------
@@ -1762,6 +1779,14 @@ are used unchanged. Its rules are these:
   do so runs.
 * A failing path is fixed by another choice of spares or nets, and a hold
   miss by a spare buffer.
+
+The changed nets are routed on M2 to M5 in a session of their own, in
+which every other routed net is held as fixed shapes, and their wiring is
+then spliced into the patched layout. A check in the splice requires every
+other line of the layout to equal release 1.3's. The base nets that take a
+new load are routed again whole, and some of them ran on M4 and M5 before,
+so the change needs M1 to M5 and the vias between them. Every layer from
+V5 up is held whole.
 
 The spare report then checks the routed ECO top against the stage's list:
 every used spare is connected, every other spare is complete and on its
