@@ -192,3 +192,8 @@ doc/images/rdv_top_eco2.png: $(ECO2_TOP)/final.def $(call stamp,eco/eco2_picture
 	DESIGN=rdv_top BUILD_DIR=$(ECO2_TOP) PICTURE_FILE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -gui -no_splash eco/eco2_picture.tcl > $(ECO2_TOP)/picture.log 2>&1 || \
 	    { tail -n 20 $(ECO2_TOP)/picture.log; exit 1; }
+
+# The stage's own checks, each seen to refuse a damaged input
+.PHONY: check-eco2-faults
+check-eco2-faults: $(ECO2_TOP)/final.odb
+	PNR="$(PNR_PIN) $(PNR)" tests/check_eco2_faults

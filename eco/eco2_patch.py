@@ -382,7 +382,7 @@ def main():
             net = pick(literal(functions, base, counter_bits, select, old, item))
             if item == "BASE.read_bit1+":
                 net = base_d
-            if net is None:
+            if net is None and item not in missing:
                 missing.append(item)
             nets_in.append(net)
         gates.append((label, kind, nets_in, label))
