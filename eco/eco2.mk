@@ -28,5 +28,18 @@ $(ECO2_RTL): $(ECO2_DIR)/rtl/applied
 .PHONY: eco2-rtl
 eco2-rtl: $(ECO2_DIR)/rtl/applied
 
-# Synthesis, proof and simulation of the patched RTL
+# ----------------------------------------------------------------------------
+# Checks of the patched RTL
+# ----------------------------------------------------------------------------
+# ECO2_RTL_DIR names another copy of the RTL, such as rtl/ of release 1.3 or
+# a planted mutant, for both the proofs and the directed run.
+ECO2_RTL_DIR ?= $(ECO2_DIR)/rtl
+ECO2_CPUS    ?= 0-1
+
+# Proof of STATUS.SATURATED and the miter against release 1.3 (SBY)
+.PHONY: eco2-proof
+eco2-proof: $(ECO2_DIR)/rtl/applied
+	RTL_DIR=$(ECO2_RTL_DIR) taskset -c $(ECO2_CPUS) eco/formal/run_proof
+
+# Synthesis and the directed run
 include tools/eco2.mk
