@@ -35,7 +35,6 @@ $(STAMP_DIR)/%.sha256: % .FORCE
 include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
-include eco/eco2.mk
 
 SIGNOFF ?= signoff
 LEVELS  := rdv_slice rdv_top
@@ -46,6 +45,9 @@ GRADES        := 900mhz 1ghz
 
 # Release 1.4 is release 1.3's slice and the eco2 top, at both grades
 RELEASE_CONFIGS := rdv_slice rdv_top_eco2 rdv_slice_1ghz rdv_top_eco2_1ghz
+
+# The metal-only ECO of release 1.4
+include eco/eco2.mk
 
 # ----------------------------------------------------------------------------
 # Function
