@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_views.py  Port arcs and LEF-on-GDS checks of the hand-off views
+# check_views.py  Port, corner, parasitics and LEF-on-GDS view checks
 # ============================================================================
 
 import argparse
 import csv
 import fnmatch
+import hashlib
 import pathlib
 import re
 import sys
@@ -109,6 +110,131 @@ def check_ports(args):
                 print(f"FAIL  {args.block} {corner} {direction} {port} ({kind}): arcs "
                       f"{','.join(sorted(roles)) or 'none'}, timed max {row['timed_max']} min {row['timed_min']}")
         print(f"ports {args.block:9s} {corner}  " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    return failures
+
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+CORNERS = ("SS", "TT", "FF")
+
+
+def operating_point(path):
+    """Library name, nominal voltage and temperature from a Liberty header."""
+    with open(path, encoding="utf-8") as stream:
+        head = stream.read(1 << 16)
+    head = head[:head.find("cell (")] if "cell (" in head else head
+    name = re.search(r"^\s*library\s*\(\s*\"?([\w.]+)\"?\s*\)", head, re.M)
+    voltage = re.search(r"^\s*nom_voltage\s*:\s*([-0-9.eE+]+)\s*;", head, re.M)
+    temperature = re.search(r"^\s*nom_temperature\s*:\s*([-0-9.eE+]+)\s*;", head, re.M)
+    if not (name and voltage and temperature):
+        raise ViewError(f"{path}: no library name, nom_voltage or nom_temperature in the header")
+    return name.group(1), float(voltage.group(1)), float(temperature.group(1))
+
+
+def check_corners(args):
+    views = pathlib.Path(args.views)
+    tables = {}
+    for table in args.tables:
+        corner = re.search(r"_([A-Z]+)\.ports\.tsv$", table).group(1)
+        with open(table, encoding="utf-8") as stream:
+            tables[corner] = {row["port"]: row for row in csv.DictReader(stream, delimiter="\t")}
+    if sorted(tables) != sorted(CORNERS):
+        raise ViewError(f"port tables of corners {' '.join(sorted(tables))}, expected {' '.join(CORNERS)}")
+    failures = 0
+
+    # Operating point of each model against the kit's cells of its corner
+    points = {}
+    for corner in CORNERS:
+        name, voltage, temperature = operating_point(views / f"{args.block}_{corner}.lib")
+        cells = sorted(pathlib.Path(args.kit_lib, corner).glob("asap7sc7p5t_*.lib"))
+        kit = {operating_point(path)[1:] for path in cells}
+        if len(kit) != 1:
+            raise ViewError(f"{args.kit_lib}/{corner}: cell libraries give {len(kit)} operating points, expected one")
+        kit_voltage, kit_temperature = kit.pop()
+        points[corner] = (voltage, temperature)
+        if name != f"{args.block}_{corner}":
+            failures += 1
+            print(f"FAIL  {args.block} {corner}: the model's library is named {name}")
+        if (voltage, temperature) != (kit_voltage, kit_temperature):
+            failures += 1
+            print(f"FAIL  {args.block} {corner}: the model is at {voltage:g} V {temperature:g} C, the kit's "
+                  f"{corner} cells at {kit_voltage:g} V {kit_temperature:g} C")
+
+    # The typical model's output arrivals lie strictly between FF's and SS's.
+    shares, compared, faults = [], 0, []
+    for port, row in sorted(tables["TT"].items()):
+        if row["direction"] != "output":
+            continue
+        for column in ("arrival_max", "arrival_min"):
+            values = [tables[corner].get(port, {}).get(column, "-") for corner in CORNERS]
+            if values.count("-") == len(CORNERS):
+                continue
+            if "-" in values:
+                faults.append(f"{args.block} output {port}: {column} timed at "
+                              f"{' '.join(corner for corner, value in zip(CORNERS, values) if value != '-')} only")
+                continue
+            slow, typical, fast = (float(value) for value in values)
+            compared += 1
+            if not fast < typical < slow:
+                faults.append(f"{args.block} TT output {port}: {column} {typical:.1f} ps is not between "
+                              f"FF {fast:.1f} ps and SS {slow:.1f} ps")
+            else:
+                shares.append((typical - fast) / (slow - fast))
+    for fault in faults[:10]:
+        print(f"FAIL  {fault}")
+    if len(faults) > 10:
+        print(f"FAIL  {args.block}: {len(faults) - 10} more output arrivals out of order")
+    failures += len(faults)
+    if compared == 0:
+        failures += 1
+        print(f"FAIL  {args.block}: no output arrival to compare across the corners")
+    placed = f", TT at {100 * min(shares):.0f} to {100 * max(shares):.0f}% of the way from FF to SS" if shares else ""
+    print(f"corners {args.block:9s} " + ", ".join(f"{corner} {points[corner][0]:g} V {points[corner][1]:g} C"
+                                                 for corner in CORNERS)
+          + f"; {compared} output arrivals{placed}")
+    return failures
+
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+def spef_header(path):
+    header = {}
+    with open(path, encoding="utf-8") as stream:
+        for line in stream:
+            words = line.split(None, 1)
+            if not words or words[0] == "*NAME_MAP":
+                break
+            header[words[0]] = words[1].strip().strip('"') if len(words) > 1 else ""
+    return header
+
+
+def check_spef(args):
+    views = pathlib.Path(args.views)
+    failures = 0
+    digests = {}
+    for corner in CORNERS:
+        path = views / f"{args.block}_{corner}.spef"
+        header = spef_header(path)
+        if "*SPEF" not in header or header.get("*DESIGN") != args.block:
+            failures += 1
+            print(f"FAIL  {path}: header names design {header.get('*DESIGN', 'none')}, not {args.block}")
+        digest = hashlib.sha256()
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
+        digests[corner] = digest.hexdigest()
+
+    # The kit has one extraction corner, so every corner's file holds it.
+    for corner in CORNERS[1:]:
+        if digests[corner] != digests[CORNERS[0]]:
+            failures += 1
+            print(f"FAIL  {args.block}_{corner}.spef differs from {args.block}_{CORNERS[0]}.spef, "
+                  f"though the kit has one extraction corner")
+    distinct = len(set(digests.values()))
+    print(f"spef  {args.block:9s} {' '.join(CORNERS)} headers read, "
+          + ("one extraction" if distinct == 1 else f"{distinct} different files"))
     return failures
 
 
@@ -258,6 +384,14 @@ def main():
     ports.add_argument("--block", required=True)
     ports.add_argument("--views", required=True, help="folder with BLOCK.v and BLOCK.func.sdc")
     ports.add_argument("tables", nargs="+", help="BLOCK_CORNER.ports.tsv from the timing run")
+    corners = commands.add_parser("corners", help="operating points and output arrivals of the three models")
+    corners.add_argument("--block", required=True)
+    corners.add_argument("--views", required=True, help="folder with BLOCK_CORNER.lib")
+    corners.add_argument("--kit-lib", required=True, help="approved-cell Liberty of the kit, a folder a corner")
+    corners.add_argument("tables", nargs="+", help="BLOCK_CORNER.ports.tsv of every corner")
+    spef = commands.add_parser("spef", help="headers of the three SPEF files, one extraction")
+    spef.add_argument("--block", required=True)
+    spef.add_argument("--views", required=True, help="folder with BLOCK_CORNER.spef")
     layout = commands.add_parser("layout", help="LEF pins and outline on the GDS")
     layout.add_argument("--block", required=True)
     layout.add_argument("--lef", required=True)
@@ -266,8 +400,9 @@ def main():
     args = parser.parse_args()
 
     try:
-        failures = check_ports(args) if args.command == "ports" else check_layout(args)
-    except (ViewError, OSError, RuntimeError) as error:
+        checks = {"ports": check_ports, "corners": check_corners, "spef": check_spef, "layout": check_layout}
+        failures = checks[args.command](args)
+    except (ViewError, OSError, RuntimeError, UnicodeDecodeError, KeyError, ValueError) as error:
         print(f"FAIL  {error}")
         return 1
     verdict = "FAIL " if failures else "pass "

@@ -193,27 +193,37 @@ set data_outputs [lmap name [dict keys $lef_ports] {
 set_input_delay 0 -clock $reference [get_ports $data_inputs]
 set_output_delay 0 -clock $reference [get_ports $data_outputs]
 
-proc timed {args} {
-    return [expr {[llength [find_timing_paths {*}$args -group_path_count 1]] > 0}]
+# Latest or earliest arrival over the worst path of each clock, or - where
+# no path is timed
+proc worst_arrival {delay args} {
+    set arrivals [lmap path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1] {
+        get_property [lindex [get_property $path points] end] arrival
+    }]
+    if {[llength $arrivals] == 0} {
+        return -
+    }
+    return [format %.1f [tcl::mathfunc::$delay {*}$arrivals]]
 }
 
+# The table keeps each output's arrivals for the comparison of the corners.
 set table_file $work_dir/${block}_$corner.ports.tsv
 set stream [open $table_file w]
-puts $stream "port\tdirection\tarcs\ttimed_max\ttimed_min"
+puts $stream "port\tdirection\tarcs\ttimed_max\ttimed_min\tarrival_max\tarrival_min"
 foreach name [lsort -dictionary [dict keys $lef_ports]] {
     set direction [dict get $lef_ports $name]
     set roles [expr {[dict exists $port_roles $name] ? [lsort -unique [dict get $port_roles $name]] : {}}]
     if {[dict exists $clock_periods $name]} {
-        set max_timed -
-        set min_timed -
-    } elseif {$direction eq "input"} {
-        set max_timed [timed -from [get_ports $name] -path_delay max]
-        set min_timed [timed -from [get_ports $name] -path_delay min]
+        set arrivals {- -}
+        set timed {- -}
     } else {
-        set max_timed [timed -to [get_ports $name] -path_delay max]
-        set min_timed [timed -to [get_ports $name] -path_delay min]
+        set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        set arrivals [lmap delay {max min} {worst_arrival $delay $side [get_ports $name]}]
+        set timed [lmap arrival $arrivals {expr {$arrival ne "-"}}]
+        if {$direction eq "input"} {
+            set arrivals {- -}
+        }
     }
-    puts $stream "$name\t$direction\t[join $roles ,]\t$max_timed\t$min_timed"
+    puts $stream "$name\t$direction\t[join $roles ,]\t[join $timed \t]\t[join $arrivals \t]"
 }
 close $stream
 
