@@ -228,7 +228,7 @@ def parse_net(entry):
     return name, pins
 
 
-def read_def(path):
+def read_def(path, with_ports=False):
     try:
         with open(path, encoding="utf-8") as stream:
             text = stream.read()
@@ -250,7 +250,31 @@ def read_def(path):
         if name in nets:
             raise Unreadable(f"net {name} listed twice")
         nets[name] = pins
-    return design.group(1), int(units.group(1)), components, nets
+    ports = {}
+    for entry in section(text, "PINS", path) if with_ports else ():
+        name = re.match(r"-\s+(\S+)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", entry)
+        if not name:
+            raise Unreadable(f"pin not understood: {entry[:80]}")
+        ports[name.group(1)] = direction.group(1) if direction else None
+    return design.group(1), int(units.group(1)), components, nets, ports
+
+
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+def read_used(path):
+    """Instance names in the first column of an ECO's list of used spares."""
+    try:
+        lines = pathlib.Path(path).read_text(encoding="utf-8").splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise Unreadable(f"used list {path}: {error}") from error
+    names = []
+    for line in lines:
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            names.append(words[0])
+    return names
 
 
 # ----------------------------------------------------------------------------
@@ -277,7 +301,8 @@ def report(args):
         failures.append(f"FAIL  {check}: {text}")
 
     masters = read_masters(args.lef_list, args.lef, pathlib.Path(args.root))
-    design, scale, components, nets = read_def(args.def_file)
+    design, scale, components, nets, ports = read_def(args.def_file, with_ports=bool(args.used))
+    listed = read_used(args.used) if args.used else []
     unknown = sorted({component.master for component in components.values() if component.master not in masters})
     if unknown:
         raise Unreadable(f"{args.def_file}: masters in no LEF: {' '.join(unknown[:8])}"
@@ -315,6 +340,23 @@ def report(args):
         if spares[name].status not in ("PLACED", "FIXED"):
             fail("placement", f"{name} is {spares[name].status or 'without placement'}")
 
+    # Spares that the ECO's list names as used
+    used = {}
+    if args.used and not listed:
+        fail("used", f"{args.used} lists no spare")
+    for name in listed:
+        match = SPARE_NAME.match(name)
+        if name in used:
+            fail("used", f"{name} is listed twice in {args.used}")
+        elif name not in components:
+            fail("used", f"{name} of {args.used} is not in the layout")
+        elif name not in spares:
+            fail("used", f"{name} of {args.used} is not a spare cell")
+        elif match.group(2) == TIE:
+            fail("used", f"{name} of {args.used} is a cluster's tie cell, not a spare gate")
+        else:
+            used[name] = spares[name]
+
     # Connections of every spare pin
     on_nets = collections.defaultdict(list)
     for net, pins in nets.items():
@@ -327,7 +369,7 @@ def report(args):
             fail("pins", f"net {names[0]} connects {instance} {pin}, which {master.name} lacks")
         elif len(names) > 1:
             fail("pins", f"{instance} {pin} is on {len(names)} nets: {' '.join(names)}")
-        elif pin in master.outputs() and not instance.endswith("_" + TIE):
+        elif pin in master.outputs() and not instance.endswith("_" + TIE) and instance not in used:
             fail("output", f"{instance} {pin} drives net {names[0]}")
 
     for number in sorted(clusters):
@@ -340,9 +382,9 @@ def report(args):
             fail("tie net", f"{tie_net} has no TIELO driver (spare_{number}_{TIE} L)")
         want = {(tie.name, "L")} if tie is not None else set()
         for cell, component in clusters[number].items():
-            if cell != TIE:
+            if cell != TIE and component.name not in used:
                 want |= {(component.name, pin) for pin in masters[component.master].inputs()}
-        have = set(nets[tie_net])
+        have = {(instance, pin) for instance, pin in nets[tie_net] if instance not in used}
         for instance, pin in sorted(want - have):
             elsewhere = on_nets.get((instance, pin))
             fail("tie net", f"{instance} {pin} is not on {tie_net}"
@@ -361,20 +403,95 @@ def report(args):
         if match and match.group(1) not in clusters:
             fail("tie net", f"net {net} belongs to no cluster")
 
+    # Connections of the used spares
+    def drivers(net):
+        found = []
+        for instance, pin in nets[net]:
+            if instance == "PIN":
+                if ports.get(pin) == "INPUT":
+                    found.append((instance, pin))
+            elif instance in components and components[instance].master in masters:
+                if pin in masters[components[instance].master].outputs():
+                    found.append((instance, pin))
+        return found
+
+    def loads(net):
+        found = []
+        for instance, pin in nets[net]:
+            if instance == "PIN":
+                if ports.get(pin) == "OUTPUT":
+                    found.append((instance, pin))
+            elif instance in components and components[instance].master in masters:
+                if pin in masters[components[instance].master].inputs():
+                    found.append((instance, pin))
+        return found
+
+    for name, component in sorted(used.items()):
+        master = masters[component.master]
+        for pin in sorted(master.inputs() | master.outputs()):
+            names = on_nets.get((name, pin), [])
+            tied = [net for net in names if TIE_NET.match(net)]
+            for net in tied:
+                fail("used", f"{name} {pin} is still on tie net {net}")
+            if tied or pin not in master.inputs():
+                continue
+            if not names:
+                fail("used", f"{name} {pin} is left open")
+                continue
+            sources = drivers(names[0])
+            if len(sources) != 1:
+                fail("used", f"{name} {pin} is on net {names[0]}, which has {len(sources)} drivers")
+            elif sources[0][0] in components and masters[components[sources[0][0]].master].klass in (
+                    "CORE TIELOW", "CORE TIEHIGH"):
+                fail("used", f"{name} {pin} is on net {names[0]}, which a tie cell drives")
+        driving = 0
+        for pin in sorted(master.outputs()):
+            names = on_nets.get((name, pin), [])
+            if not names or TIE_NET.match(names[0]):
+                continue
+            sources, sinks = drivers(names[0]), loads(names[0])
+            if len(sources) != 1:
+                fail("used", f"{name} {pin} drives net {names[0]} together with "
+                     f"{' '.join(f'{instance} {other}' for instance, other in sources if instance != name)}")
+            elif not sinks:
+                fail("used", f"{name} {pin} drives net {names[0]}, which has no load")
+            else:
+                driving += 1
+        if not driving:
+            fail("used", f"{name} drives no load")
+
     # Spare cells by kind
     by_master = collections.Counter((re.sub(r"\d+$", "", cell), component.master)
                                     for cells in clusters.values() for cell, component in cells.items())
+    used_by_master = collections.Counter((re.sub(r"\d+$", "", SPARE_NAME.match(name).group(2)), component.master)
+                                         for name, component in used.items())
     say(f"Spare cells of {design}, {args.def_file}")
+    if args.used:
+        say(f"Used spares as listed in {args.used}")
     say("")
     say(f"{'clusters':<12}{len(clusters):>6}  (expected {args.clusters})")
     say("")
-    say(f"{'kind':<12}{'master':<26}{'cells':>6}")
+    say(f"{'kind':<12}{'master':<26}{'cells':>6}" + (f"{'used':>6}" if args.used else ""))
     order = KINDS + ["tie"]
     for (kind, master), count in sorted(by_master.items(), key=lambda item: (
             order.index(item[0][0]) if item[0][0] in order else len(order), item[0])):
-        say(f"{kind:<12}{master:<26}{count:>6}")
-    say(f"{'total':<12}{'':<26}{len(spares):>6}")
+        say(f"{kind:<12}{master:<26}{count:>6}"
+            + (f"{used_by_master[(kind, master)]:>6}" if args.used else ""))
+    say(f"{'total':<12}{'':<26}{len(spares):>6}" + (f"{len(used):>6}" if args.used else ""))
     say("")
+
+    # Used spares
+    if args.used:
+        say("Used spares, with their cell centres in um")
+        say("")
+        say(f"{'instance':<18}{'kind':<6}{'master':<26}{'cluster':>8}{'x':>10}{'y':>10}")
+        for name, component in sorted(used.items()):
+            match = SPARE_NAME.match(name)
+            x, y = centre(component, masters[component.master], scale) if component.location else (None, None)
+            place = f"{x:>10.3f}{y:>10.3f}" if x is not None else f"{'-':>10}{'-':>10}"
+            say(f"{name:<18}{re.sub(r'[0-9]+$', '', match.group(2)):<6}{component.master:<26}"
+                f"{match.group(1):>8}{place}")
+        say("")
 
     # Area
     def area(component):
@@ -387,6 +504,8 @@ def report(args):
     cell_area = sum(area(component) for component in cells)
     say("Cell area counts the standard cells that are not spares, leaving out fill,")
     say("decap and tap cells (LEF class CORE SPACER or WELLTAP) and macros (class BLOCK).")
+    if args.used:
+        say("Spare area counts the used spares too.")
     say("")
     say(f"{'spare area':<24}{spare_area:>12.2f} um2")
     say(f"{'cell area':<24}{cell_area:>12.2f} um2  ({len(cells)} cells)")
@@ -420,7 +539,7 @@ def report(args):
     for cells_of_cluster in clusters.values():
         for cell, component in cells_of_cluster.items():
             kind = re.sub(r"\d+$", "", cell)
-            if kind in KINDS and component.status in ("PLACED", "FIXED"):
+            if kind in KINDS and component.status in ("PLACED", "FIXED") and component.name not in used:
                 places[kind].append(centre(component, masters[component.master], scale))
     points = []
     for component in registers:
@@ -432,7 +551,7 @@ def report(args):
         fail("distance", "no placed register to measure from")
 
     worst = None
-    say(f"Distance from each register's centre to the nearest spare of each kind,")
+    say(f"Distance from each register's centre to the nearest {'unused ' if args.used else ''}spare of each kind,")
     say(f"centre to centre, in um (p95 by nearest rank; limit {args.max_distance:g} um)")
     say("")
     say(f"{'kind':<8}{'spares':>7}{'largest':>10}{'p95':>10}{'over':>7}  farthest register")
@@ -460,7 +579,7 @@ def report(args):
         say(f"farthest register: {worst[1]} at ({worst[2][0]:.3f}, {worst[2][1]:.3f}), "
             f"{worst[0]:.2f} um from the nearest {worst[3]}")
     say("")
-    return lines, failures, design
+    return lines, failures, design, len(used)
 
 
 def main():
@@ -473,15 +592,22 @@ def main():
     parser.add_argument("--clusters", type=int, required=True, help="number of clusters the level must have")
     parser.add_argument("--max-distance", type=float, required=True,
                         help="largest distance, um, from a register to the nearest spare of any kind")
+    parser.add_argument("--used", metavar="FILE",
+                        help="an ECO's list of the spares it used, the instance name first on each line")
     parser.add_argument("--out", help="report file")
     args = parser.parse_args()
 
     try:
-        lines, failures, design = report(args)
+        lines, failures, design, used = report(args)
     except Unreadable as error:
-        lines, failures, design = [], [f"FAIL  unreadable: {error}"], args.def_file
-    verdict = failures or [f"PASS  {design}: {args.clusters} clusters complete and tied, every register within "
-                           f"{args.max_distance:g} um of each kind"]
+        lines, failures, design, used = [], [f"FAIL  unreadable: {error}"], args.def_file, 0
+    if args.used:
+        verdict = failures or [f"PASS  {design}: {args.clusters} clusters complete, {used} spares used and "
+                               f"connected, the others tied, every register within {args.max_distance:g} um "
+                               f"of an unused spare of each kind"]
+    else:
+        verdict = failures or [f"PASS  {design}: {args.clusters} clusters complete and tied, every register "
+                               f"within {args.max_distance:g} um of each kind"]
     text = "\n".join(lines + verdict) + "\n"
     sys.stdout.write(text)
     if args.out:
