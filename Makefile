@@ -193,6 +193,21 @@ check-spare-report-faults: build/rdv_slice/final.def build/rdv_top/final.def bui
 	@status=0; $(foreach level,$(LEVELS),PYTHON=$(PYTHON) tests/check_spare_report_faults \
 	    build/$(level)/final.def $(call spare_options,$(level)) || status=1;) exit $$status
 
+# The metal-only ECO top of eco2, with the list of the spares that the ECO
+# connected.  The listed spares must be connected and the others still tied,
+# and the distances count the unused spares only.
+SPARE_ECO_DEF  ?= $(ECO2_TOP)/final.def
+SPARE_ECO_USED ?= $(ECO2_TOP)/spares_used.txt
+
+.PHONY: spare-report-eco2 check-spare-report-faults-eco2
+spare-report-eco2: $(SPARE_ECO_DEF) $(SPARE_ECO_USED) build/rdv_slice/rdv_slice.lef
+	$(PYTHON) scripts/spare_report.py --def $(SPARE_ECO_DEF) --used $(SPARE_ECO_USED) $(call spare_options,rdv_top) \
+	    --out $(dir $(SPARE_ECO_DEF))reports/spares.txt
+
+check-spare-report-faults-eco2: $(SPARE_ECO_DEF) $(SPARE_ECO_USED) build/rdv_slice/rdv_slice.lef
+	PYTHON=$(PYTHON) tests/check_spare_report_faults $(SPARE_ECO_DEF) $(call spare_options,rdv_top) \
+	    --used $(SPARE_ECO_USED)
+
 # The slice view's minimum period at SS within each grade's clock, ahead of
 # the top's sign-off on that view (specification 5.6)
 check-min-period: build/rdv_slice/rdv_slice_SS.lib
@@ -275,4 +290,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period start-defs check-port-budgets spare-report flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period start-defs check-port-budgets spare-report spare-report-eco2 flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed early equiv model"
