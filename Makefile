@@ -203,13 +203,19 @@ check-spare-report-faults: build/rdv_slice/final.def build/rdv_top/final.def bui
 SPARE_ECO_DEF  ?= $(ECO2_TOP)/final.def
 SPARE_ECO_USED ?= $(ECO2_TOP)/spares_used.txt
 
+# A register beside a cluster whose last spare of a kind the ECO took
+# reaches the next cluster of the spine, 48.6 um on, so a spent kind is held
+# to twice the top's limit.
+SPARE_SPENT_DISTANCE := 56
+spare_eco_options = $(call spare_options,rdv_top) --spent-max-distance $(SPARE_SPENT_DISTANCE)
+
 .PHONY: spare-report-eco2 check-spare-report-faults-eco2
 spare-report-eco2: $(SPARE_ECO_DEF) $(SPARE_ECO_USED) build/rdv_slice/rdv_slice.lef
-	$(PYTHON) scripts/spare_report.py --def $(SPARE_ECO_DEF) --used $(SPARE_ECO_USED) $(call spare_options,rdv_top) \
+	$(PYTHON) scripts/spare_report.py --def $(SPARE_ECO_DEF) --used $(SPARE_ECO_USED) $(spare_eco_options) \
 	    --out $(dir $(SPARE_ECO_DEF))reports/spares.txt
 
 check-spare-report-faults-eco2: $(SPARE_ECO_DEF) $(SPARE_ECO_USED) build/rdv_slice/rdv_slice.lef
-	PYTHON=$(PYTHON) tests/check_spare_report_faults $(SPARE_ECO_DEF) $(call spare_options,rdv_top) \
+	PYTHON=$(PYTHON) tests/check_spare_report_faults $(SPARE_ECO_DEF) $(spare_eco_options) \
 	    --used $(SPARE_ECO_USED)
 
 # The slice view's minimum period at SS within each grade's clock, ahead of

@@ -550,9 +550,24 @@ def report(args):
     if not points:
         fail("distance", "no placed register to measure from")
 
+    # A kind that the ECO took whole from a cluster leaves a hole there, so
+    # its registers reach the next cluster: such a kind has its own limit.
+    spent = collections.defaultdict(list)
+    for cluster, cells_of_cluster in sorted(clusters.items()):
+        for kind in KINDS:
+            mine = [component for cell, component in cells_of_cluster.items() if re.sub(r"\d+$", "", cell) == kind]
+            if mine and all(component.name in used for component in mine):
+                spent[kind].append(cluster)
+    if spent and args.spent_max_distance is None:
+        fail("distance", "the ECO spent every spare of a kind in a cluster, and no --spent-max-distance is given")
+
     worst = None
     say(f"Distance from each register's centre to the nearest {'unused ' if args.used else ''}spare of each kind,")
     say(f"centre to centre, in um (p95 by nearest rank; limit {args.max_distance:g} um)")
+    if spent:
+        say(f"Kinds that the ECO spent in a cluster have a limit of {args.spent_max_distance:g} um:")
+        for kind, names in spent.items():
+            say(f"  {kind}: spent in cluster {', '.join(str(name) for name in names)}")
     say("")
     say(f"{'kind':<8}{'spares':>7}{'largest':>10}{'p95':>10}{'over':>7}  farthest register")
     for kind in KINDS:
@@ -567,13 +582,17 @@ def report(args):
             distances.append((min(math.hypot(x - sx, y - sy) for sx, sy in places[kind]), name, (x, y)))
         largest = max(distances)
         p95 = nearest_rank([distance for distance, _, _ in distances], 0.95)
-        over = sum(1 for distance, _, _ in distances if distance > args.max_distance)
-        say(f"{kind:<8}{len(places[kind]):>7}{largest[0]:>10.2f}{p95:>10.2f}{over:>7}  {largest[1]}")
+        limit = args.spent_max_distance if kind in spent and args.spent_max_distance is not None \
+            else args.max_distance
+        over = sum(1 for distance, _, _ in distances if distance > limit)
+        base_over = sum(1 for distance, _, _ in distances if distance > args.max_distance)
+        say(f"{kind:<8}{len(places[kind]):>7}{largest[0]:>10.2f}{p95:>10.2f}{over:>7}  {largest[1]}"
+            + (f"  (spent: {base_over} over {args.max_distance:g} um)" if kind in spent else ""))
         if worst is None or largest[0] > worst[0]:
             worst = (largest[0], largest[1], largest[2], kind)
-        if largest[0] > args.max_distance:
+        if largest[0] > limit:
             fail("distance", f"{largest[1]} is {largest[0]:.2f} um from the nearest {kind}, "
-                 f"over {args.max_distance:g} um ({over} registers over)")
+                 f"over {limit:g} um ({over} registers over)")
     if worst:
         say("")
         say(f"farthest register: {worst[1]} at ({worst[2][0]:.3f}, {worst[2][1]:.3f}), "
@@ -592,6 +611,8 @@ def main():
     parser.add_argument("--clusters", type=int, required=True, help="number of clusters the level must have")
     parser.add_argument("--max-distance", type=float, required=True,
                         help="largest distance, um, from a register to the nearest spare of any kind")
+    parser.add_argument("--spent-max-distance", type=float,
+                        help="limit, um, for a kind that the ECO took whole from some cluster")
     parser.add_argument("--used", metavar="FILE",
                         help="an ECO's list of the spares it used, the instance name first on each line")
     parser.add_argument("--out", help="report file")
@@ -604,7 +625,9 @@ def main():
     if args.used:
         verdict = failures or [f"PASS  {design}: {args.clusters} clusters complete, {used} spares used and "
                                f"connected, the others tied, every register within {args.max_distance:g} um "
-                               f"of an unused spare of each kind"]
+                               f"of an unused spare of each kind"
+                               + (f" ({args.spent_max_distance:g} um for a kind spent in a cluster)"
+                                  if any(line.startswith("Kinds that the ECO spent") for line in lines) else "")]
     else:
         verdict = failures or [f"PASS  {design}: {args.clusters} clusters complete and tied, every register "
                                f"within {args.max_distance:g} um of each kind"]
