@@ -774,7 +774,11 @@ release 1.3's, under its slice configurations ``rdv_slice`` and
 
 The top's views are new, because its wiring is: the GDS, the DEF, the
 netlist, the SPEF and the Liberty models. Its LEF is written again from
-the ECO top, with the pins and outline of release 1.3. The top is signed
+the ECO top, with the pins and outline of release 1.3. The ECO top's
+database is read back from its patched DEF, so the LEF lists the supply
+pins ahead of the signal pins; its content is release 1.3's line for
+line. ``make check-views`` reads the typical-corner Liberty and every
+corner's SPEF too, from release 1.4 on. The top is signed
 off at both grades in the configurations ``rdv_top_eco2`` (900 MHz) and
 ``rdv_top_eco2_1ghz`` (1.0 GHz), under the released top's limits of each
 grade. Each checks that the ports, pins, pin order, outline, base layers
