@@ -58,11 +58,11 @@ foreach name $changed {
 }
 gui::highlight_inst {u_axi_slave.read_data\[1\]$_DFF_P_} 3
 
-# Cells and the changed wiring only, with 8 um around them
+# Cells and the changed wiring only, with 12 um around them
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/*" visible false
-set margin 8.0
+set margin 12.0
 set die [$block getDieArea]
 set area [list [expr {max([microns [$die xMin]], [microns [tcl::mathfunc::min {*}$xs]] - $margin)}] \
                [expr {max([microns [$die yMin]], [microns [tcl::mathfunc::min {*}$ys]] - $margin)}] \
