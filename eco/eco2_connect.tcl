@@ -144,5 +144,16 @@ puts $out "# nets of the eco2 patch whose pins changed, written by eco/eco2_conn
 puts $out [join $changed_nets "\n"]
 close $out
 
+# The DEF carries no property, so the base's hold-buffer marks go to a list
+source $flow_dir/report.tcl
+set out [open $build_dir/hold_buffers.txt w]
+puts $out "# hold buffers of the base, written by eco/eco2_connect.tcl"
+foreach inst [$block getInsts] {
+    if {[odb::dbIntProperty_find $inst $hold_buffer_property] ne "NULL"} {
+        puts $out [$inst getName]
+    }
+}
+close $out
+
 write_db  $build_dir/connect.odb
 write_def $build_dir/connect.def

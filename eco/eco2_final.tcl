@@ -33,6 +33,24 @@ foreach net [$block getNets] {
 }
 puts "dont_touch set on $kept unused spare gates, [dict size $used] used spares left free"
 
+# The base's hold-buffer marks, which the DEF does not carry
+source $flow_dir/report.tcl
+set marked 0
+set channel [open $build_dir/hold_buffers.txt]
+foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set inst [$block findInst $line]
+    if {$inst eq "NULL"} {
+        error "hold buffer $line of the base is not in the ECO top"
+    }
+    odb::dbIntProperty_create $inst $hold_buffer_property 1
+    incr marked
+}
+close $channel
+puts "hold buffers marked again: $marked"
+
 write_db      $build_dir/final.odb
 write_verilog $build_dir/final.v
 
