@@ -119,10 +119,9 @@ M1     V1    M2    V2    M3    V3    M4    V4    M5    V5 and up
 23     23    26    19    19    14    14    11    11    0
 =====  ====  ====  ====  ====  ====  ====  ====  ====  ============
 
-The configurations hold V5, M6 to M9, V6 to V9 and Pad whole. The
-architecture's wording had ``layers`` name the layers that the ECO
-changes; the check holds the layers that it names, so the configurations
-name those that the change does not need.
+The frozen check holds whole the layers that its ``layers`` entry names,
+so the configurations name V5, M6 to M9, V6 to V9 and Pad, which the
+change does not need.
 
 4. Frozen figures and goals
 ===========================

@@ -123,3 +123,47 @@ rdv_top_eco1_1ghz,setup_slack_ns,0.018604
 rdv_top_eco1_1ghz,synth_cells,3512
 rdv_top_eco1_1ghz,timed_endpoints,6037
 rdv_top_eco1_1ghz,wire_length_um,138319
+rdv_top_eco2,bench_cycles,29912
+rdv_top_eco2,bench_event_rate_permille,1000
+rdv_top_eco2,bench_hot_rate_permille,1000
+rdv_top_eco2,bench_hot_sweep_ns,853
+rdv_top_eco2,bench_latency_cycles,9
+rdv_top_eco2,bench_stall_one_sweep_ns,1153
+rdv_top_eco2,bench_stall_sweep_ns,1138
+rdv_top_eco2,bench_stall_toggle_sweep_ns,1182
+rdv_top_eco2,bench_sweep_ns,865
+rdv_top_eco2,cell_area_um2,974.236
+rdv_top_eco2,core_area_um2,97540.9
+rdv_top_eco2,die_area_um2,98940.6
+rdv_top_eco2,excepted_endpoints,10
+rdv_top_eco2,exceptions,7
+rdv_top_eco2,hold_slack_ns,0.013775
+rdv_top_eco2,max_delays_ns,3.333
+rdv_top_eco2,period_ns,1.111
+rdv_top_eco2,power_mw,160.226
+rdv_top_eco2,setup_slack_ns,0.154864
+rdv_top_eco2,synth_cells,3534
+rdv_top_eco2,timed_endpoints,6037
+rdv_top_eco2,wire_length_um,148157
+rdv_top_eco2_1ghz,bench_cycles,29912
+rdv_top_eco2_1ghz,bench_event_rate_permille,1000
+rdv_top_eco2_1ghz,bench_hot_rate_permille,1000
+rdv_top_eco2_1ghz,bench_hot_sweep_ns,853
+rdv_top_eco2_1ghz,bench_latency_cycles,9
+rdv_top_eco2_1ghz,bench_stall_one_sweep_ns,1153
+rdv_top_eco2_1ghz,bench_stall_sweep_ns,1138
+rdv_top_eco2_1ghz,bench_stall_toggle_sweep_ns,1182
+rdv_top_eco2_1ghz,bench_sweep_ns,865
+rdv_top_eco2_1ghz,cell_area_um2,974.236
+rdv_top_eco2_1ghz,core_area_um2,97540.9
+rdv_top_eco2_1ghz,die_area_um2,98940.6
+rdv_top_eco2_1ghz,excepted_endpoints,10
+rdv_top_eco2_1ghz,exceptions,7
+rdv_top_eco2_1ghz,hold_slack_ns,0.013775
+rdv_top_eco2_1ghz,max_delays_ns,3
+rdv_top_eco2_1ghz,period_ns,1
+rdv_top_eco2_1ghz,power_mw,177.761
+rdv_top_eco2_1ghz,setup_slack_ns,0.043864
+rdv_top_eco2_1ghz,synth_cells,3534
+rdv_top_eco2_1ghz,timed_endpoints,6037
+rdv_top_eco2_1ghz,wire_length_um,148157
