@@ -1818,7 +1818,10 @@ miter          every other read, at every other address and in every other
 The status bit proof must be refuted on release 1.3's RTL, where bit 1
 reads 0. The miter closes the gap of a test that reads ``STATUS`` alone,
 which a patch that sets bit 1 of every read would pass (design review,
-M-1).
+M-1). Each proof has a cover task that reaches a changed ``STATUS`` read,
+which stays unreached on release 1.3. ``make eco2-proof`` runs the four
+tasks (``eco/formal``), and ``ECO2_RTL_DIR=rtl`` runs them on release
+1.3's RTL.
 
 The directed simulation runs the patched top's RTL outside the sign-off
 bench. It presets each counter in turn at the values below, counts into
@@ -1838,10 +1841,14 @@ just below ``0xFFFFFFFF``   high                0, then 1
 The run then clears the counters, and reads again in the first cycle in
 which a read is accepted after ``rst_n`` alone, after ``rst_axi_n`` alone
 and after both end. Bit 1 must read 1 after ``rst_axi_n`` alone while a
-counter is saturated, and 0 after a clear or ``rst_n``.
+counter is saturated, and 0 after a clear or ``rst_n``. ``make
+eco2-directed`` runs it (``eco/tb/rdv_eco2_tb.sv``), and fails on release
+1.3's RTL.
 
-The mutants below are planted in copies of the patched RTL. On each one a
-proof must be refuted and the directed run must fail.
+The mutants below are planted in copies of the patched RTL by
+``tests/check_eco2_mutants``, ten in all. On each one a proof must be
+refuted with a named assertion, and the directed run must fail with its
+failure line.
 
 ==========================  ==============================================================
 Mutant                      Change
@@ -1858,8 +1865,11 @@ term inverted               bit 1 reads the complement of ``saturated``
 
 The sign-off mutation check draws its mutants from the whole patched RTL.
 Because the bench never saturates a counter, a mutant drawn in the new
-term can survive it. Such a mutant is listed here with the proofs and the
-directed run that kill it.
+term can survive it, and such a mutant would be listed here with the
+proofs and the directed run that kill it. The draw of runs R32 and R33,
+at the default seed, holds none in the new term: its 30 mutants score
+93.3% on all logic and 95% on control, with release 1.3's three
+survivors.
 
 17.6 Sign-off
 -------------
@@ -1881,7 +1891,9 @@ and the base layers, which are the same cells in the same places, fill
 too. Every metal and via layer that the change does not need is held
 whole. The ECO's own goals on the frozen check's figures are set in the
 configuration before its first run, not in the locked files: 0 cells
-added, removed, moved and resized, and a bound on the nets rerouted. The
+added, removed, moved and resized, and at most 29 nets rerouted, the 26
+that the patch changes and three for a spare buffer on the new path,
+should hold need one. The
 equivalence check compares the ECO netlist with the netlist of ``make
 eco2-synth``, and the RTL check compares it with the patched RTL, both
 register by register.
