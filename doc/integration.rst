@@ -627,8 +627,9 @@ README.
 10. Open items
 ==============
 
-Nothing fails in the sign-off of either level at either grade (run R30). The items below
-are known and left as they are.
+Nothing fails in the sign-off of either level at either grade (run R30 for
+release 1.3, run R33 for the ECO top of release 1.4). The items below are
+known and left as they are.
 
 ==============================  ==================================================================
 Item                            State
@@ -645,8 +646,12 @@ Flat port budgets               Timed flat, the port budgets are referenced to t
                                 over all registers, slices included, 30 ps ahead of the ingress
                                 registers' clock at FF, so flat hold reads +6.4 ps on the west
                                 inputs against +12.6 ps on the slice views (run R26).
-TT timing models                Written by the same rule as SS and FF, but not read by ``make
-                                check-views``.
+TT timing models                Read by ``make check-views`` from release 1.4 on, with every
+                                corner's SPEF; release 1.3's TT views were handed off unread.
+Spares after ``eco2``           The ECO took the only ``AND2``, ``OR2`` and ``OAI22`` of top
+                                clusters 12 and 14, so a later fix in the east strip finds those
+                                kinds up to 50.2 um away (run R32), or uses ``NAND2``, ``NOR2``
+                                and ``INV``, which stay within 24.8 um.
 Bump plan                       The IR figures of section 7.2 hold for the bump places given
                                 there. Another bump plan needs the drop measured again.
 ==============================  ==================================================================
