@@ -51,6 +51,7 @@ R30   both        82417e4    sign-off       +26.4     0         +10.2      --   
 R31   both        a5063a6    release        +26.4     0         +10.2      --        0      release 1.3, PASS, both grades
 R32   eco2 top    285bd53    sign-off       +43.9     0         +13.8      --        0      ECO, 11 spares, no record
 R33   eco2 top    285bd53    sign-off       +43.9     0         +13.8      --        0      recorded, PASS both grades
+R34   both        0e8e172    release        +26.4     0         +10.2      --        0      release 1.4, PASS, both grades
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
@@ -68,4 +69,5 @@ patched copy of the RTL, and their rows give the ECO top's figures. From
 R30 on, both levels are release 1.3's new base with spare cells, whose
 RTL holds the saturating counters, and the row gives the slice's figures
 at 1.0 GHz, its tightest. R32 and R33 give the 1.0 GHz figures of the ECO
-top of ``eco2``, made with metal and vias on release 1.3's top.
+top of ``eco2``, made with metal and vias on release 1.3's top, and R34
+the slice's again in the release of that top.
