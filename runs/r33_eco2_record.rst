@@ -48,7 +48,8 @@ The power check counts each slice with the power of the slice's own
 sign-off run, and takes the newest such report. The two runs ran after
 the slice's 1.0 GHz run of the build, so the 900 MHz run counted 21.89 mW
 a slice and gave 177.5 mW for the block and 1.75% of IR drop. With the
-900 MHz slice report the newest, ``--record --only power`` gave 160.23 mW,
+900 MHz slice report's file date set newest (``touch``), ``--record --only
+power`` gave 160.23 mW,
 the figure that is recorded for the 900 MHz top, and that the release run,
 which signs off each slice just before its top, measures again.
 
