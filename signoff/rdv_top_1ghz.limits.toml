@@ -108,3 +108,9 @@ max = 2000
 [[goal]]
 figure = "die_area_um2"
 max = 100000
+
+# Power at TT on the workload run, slices included, added for release 1.5:
+# 10% below release 1.4's 177.76 mW
+[[goal]]
+figure = "power_mw"
+max = 159.98
