@@ -52,6 +52,7 @@ R31   both        a5063a6    release        +26.4     0         +10.2      --   
 R32   eco2 top    285bd53    sign-off       +43.9     0         +13.8      --        0      ECO, 11 spares, no record
 R33   eco2 top    285bd53    sign-off       +43.9     0         +13.8      --        0      recorded, PASS both grades
 R34   both        0e8e172    release        +26.4     0         +10.2      --        0      release 1.4, PASS, both grades
+R35   both        0e8e172    power report   --        --        --         --        --     R34's power, by class and unit
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
