@@ -346,39 +346,43 @@ module rdv_slice (
     // ------------------------------------------------------------------------
 
     rdv_sram_record u_rec_bank0 (
-        .clk   (clk),
-        .ce    (record_ce[0]),
-        .we    (record_we[0]),
-        .addr  (record_address0),
-        .wdata (record_wdata0),
-        .rdata (record_rdata0)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (record_ce[0]),
+        .we      (record_we[0]),
+        .addr    (record_address0),
+        .wdata   (record_wdata0),
+        .rdata   (record_rdata0)
     );
 
     rdv_sram_record u_rec_bank1 (
-        .clk   (clk),
-        .ce    (record_ce[1]),
-        .we    (record_we[1]),
-        .addr  (record_address1),
-        .wdata (record_wdata1),
-        .rdata (record_rdata1)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (record_ce[1]),
+        .we      (record_we[1]),
+        .addr    (record_address1),
+        .wdata   (record_wdata1),
+        .rdata   (record_rdata1)
     );
 
     rdv_sram_meta u_meta_bank0 (
-        .clk   (clk),
-        .ce    (meta_ce[0]),
-        .we    (meta_we[0]),
-        .addr  (meta_address0),
-        .wdata (meta_wdata0),
-        .rdata (meta_rdata0)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (meta_ce[0]),
+        .we      (meta_we[0]),
+        .addr    (meta_address0),
+        .wdata   (meta_wdata0),
+        .rdata   (meta_rdata0)
     );
 
     rdv_sram_meta u_meta_bank1 (
-        .clk   (clk),
-        .ce    (meta_ce[1]),
-        .we    (meta_we[1]),
-        .addr  (meta_address1),
-        .wdata (meta_wdata1),
-        .rdata (meta_rdata1)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (meta_ce[1]),
+        .we      (meta_we[1]),
+        .addr    (meta_address1),
+        .wdata   (meta_wdata1),
+        .rdata   (meta_rdata1)
     );
 
 endmodule

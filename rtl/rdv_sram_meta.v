@@ -3,21 +3,35 @@
 // ============================================================================
 `default_nettype none
 
+// The bank's clock runs only in cycles that enable it.  The macro does
+// nothing in a clock edge with ce low (no write, read data held), so the
+// gate changes no value at the ports; it saves the energy that the macro
+// draws at each clock edge.  In shift the gate is open, as before.
 module rdv_sram_meta (
-    input  wire        clk,
-    input  wire        ce,
-    input  wire        we,
-    input  wire [7:0]  addr,
-    input  wire [31:0] wdata,
-    output wire [31:0] rdata
+    input  wire         clk,
+    input  wire         scan_en,
+    input  wire         ce,
+    input  wire         we,
+    input  wire [7:0]   addr,
+    input  wire [31:0]  wdata,
+    output wire [31:0]  rdata
 );
+
+    wire bank_clk;
+
+    rdv_clock_gate u_clock_gate (
+        .clk     (clk),
+        .enable  (ce),
+        .scan_en (scan_en),
+        .gclk    (bank_clk)
+    );
 
     fakeram7_256x32 u_ram (
         .rd_out  (rdata),
         .addr_in (addr),
         .we_in   (we),
         .wd_in   (wdata),
-        .clk     (clk),
+        .clk     (bank_clk),
         .ce_in   (ce)
     );
 
