@@ -45,7 +45,8 @@ module rdv_axi_slave (
   input  wire [31:0] reg_resends,
   input  wire [31:0] reg_aborts,
   input  wire [15:0] reg_sweep_last,
-  input  wire [15:0] reg_sweep_max
+  input  wire [15:0] reg_sweep_max,
+  input  wire        reg_saturated
 );
 
   localparam [31:0] BLOCK_ID = 32'h4E524456;
@@ -187,7 +188,7 @@ module rdv_axi_slave (
     case (axi_araddr[11:2])
       10'h000: read_value = BLOCK_ID;
       10'h001: read_value = {31'd0, reg_scan_enable};
-      10'h002: read_value = {31'd0, reg_memories_cleared};
+      10'h002: read_value = {30'd0, reg_saturated, reg_memories_cleared};
       10'h003: read_value = {16'd0, reg_timeout};
       10'h004: read_value = {24'd0, reg_path_mask};
       10'h005: read_value = {29'd0, reg_retry_limit};

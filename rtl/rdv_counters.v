@@ -24,7 +24,8 @@ module rdv_counters (
   output wire [31:0] resends,
   output wire [31:0] aborts,
   output reg  [15:0] sweep_last,
-  output reg  [15:0] sweep_max
+  output reg  [15:0] sweep_max,
+  output wire        saturated
 );
 
   localparam [3:0] CODE_COMPLETE = 4'd2;
@@ -36,6 +37,7 @@ module rdv_counters (
 
   wire [4:0]   count_step;
   wire [159:0] count_value;
+  wire [4:0]   count_top;
 
   assign count_step[0] = sts_valid;
   assign count_step[1] = sts_valid & (sts_code == CODE_COMPLETE);
@@ -94,8 +96,12 @@ module rdv_counters (
       end
 
       assign count_value[counter*32 +: 32] = {high, low};
+      assign count_top[counter] = at_top;
     end
   endgenerate
+
+  // STATUS.SATURATED: some word counter holds 0xFFFFFFFF
+  assign saturated = |count_top;
 
   assign events      = count_value[31:0];
   assign completions = count_value[63:32];

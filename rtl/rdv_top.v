@@ -389,6 +389,7 @@ module rdv_top (
   wire [31:0] count_aborts;
   wire [15:0] sweep_last;
   wire [15:0] sweep_max;
+  wire        counters_saturated;
 
   rdv_counters u_counters (
     .clk              (clk),
@@ -407,7 +408,8 @@ module rdv_top (
     .resends          (count_resends),
     .aborts           (count_aborts),
     .sweep_last       (sweep_last),
-    .sweep_max        (sweep_max)
+    .sweep_max        (sweep_max),
+    .saturated        (counters_saturated)
   );
 
   // ==========================================================================
@@ -485,7 +487,8 @@ module rdv_top (
     .reg_resends          (count_resends),
     .reg_aborts           (count_aborts),
     .reg_sweep_last       (sweep_last),
-    .reg_sweep_max        (sweep_max)
+    .reg_sweep_max        (sweep_max),
+    .reg_saturated        (counters_saturated)
   );
 
   // ==========================================================================
