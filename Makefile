@@ -88,6 +88,17 @@ SATURATION_CPUS ?= 0-1
 saturation-proof:
 	RTL_DIR=$(SATURATION_RTL) taskset -c $(SATURATION_CPUS) formal/saturation/run_proof
 
+# STATUS bit 1 (SATURATED), which the bench never reads as 1: a proof of the
+# bit and a miter of the other reads against release 1.3's units, and a
+# directed run of the top (tools/status.mk).  STATUS_RTL names another copy
+# of rtl/, such as release 1.3's or a planted mutant.
+STATUS_RTL  ?= rtl
+STATUS_CPUS ?= 0-1
+
+.PHONY: status-proof
+status-proof:
+	RTL_DIR=$(STATUS_RTL) taskset -c $(STATUS_CPUS) formal/status/run_proof
+
 # ----------------------------------------------------------------------------
 # Constraints before routing
 # ----------------------------------------------------------------------------
