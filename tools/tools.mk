@@ -66,3 +66,4 @@ synth: synth-slice synth-top
 include tools/equiv.mk
 include tools/scan.mk
 include tools/saturation.mk
+include tools/status.mk
