@@ -313,4 +313,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views eco2-rtl eco2-synth eco2-patch eco2-route eco2-gds eco2-path eco2-views eco2-proof eco2-directed check-eco2-faults views check-views check-views-faults signoff release pictures check-floorplan check-min-period start-defs check-port-budgets spare-report spare-report-eco2 flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views eco2-rtl eco2-synth eco2-patch eco2-route eco2-gds eco2-path eco2-views eco2-proof eco2-directed check-eco2-faults views check-views check-views-faults signoff release pictures check-floorplan check-min-period start-defs check-port-budgets spare-report spare-report-eco2 flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed status-proof status-directed early equiv model"
