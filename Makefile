@@ -42,12 +42,7 @@ LEVELS  := rdv_slice rdv_top
 # One layout is signed off at two speed grades (constraints/grades.sdc):
 # each grade has its own sign-off configuration for each level.
 GRADES        := 900mhz 1ghz
-
-# Release 1.4 is release 1.3's slice and the eco2 top, at both grades
-RELEASE_CONFIGS := rdv_slice rdv_top_eco2 rdv_slice_1ghz rdv_top_eco2_1ghz
-
-# The metal-only ECO of release 1.4
-include eco/eco2.mk
+GRADE_CONFIGS := rdv_slice rdv_top rdv_slice_1ghz rdv_top_1ghz
 
 # ----------------------------------------------------------------------------
 # Function
@@ -208,27 +203,6 @@ check-spare-report-faults: build/rdv_slice/final.def build/rdv_top/final.def bui
 	@status=0; $(foreach level,$(LEVELS),PYTHON=$(PYTHON) tests/check_spare_report_faults \
 	    build/$(level)/final.def $(call spare_options,$(level)) || status=1;) exit $$status
 
-# The metal-only ECO top of eco2, with the list of the spares that the ECO
-# connected.  The listed spares must be connected and the others still tied,
-# and the distances count the unused spares only.
-SPARE_ECO_DEF  ?= $(ECO2_TOP)/final.def
-SPARE_ECO_USED ?= $(ECO2_TOP)/spares_used.txt
-
-# A register beside a cluster whose last spare of a kind the ECO took
-# reaches the next cluster of the spine, 48.6 um on, so a spent kind is held
-# to twice the top's limit.
-SPARE_SPENT_DISTANCE := 56
-spare_eco_options = $(call spare_options,rdv_top) --spent-max-distance $(SPARE_SPENT_DISTANCE)
-
-.PHONY: spare-report-eco2 check-spare-report-faults-eco2
-spare-report-eco2: $(SPARE_ECO_DEF) $(SPARE_ECO_USED) build/rdv_slice/rdv_slice.lef
-	$(PYTHON) scripts/spare_report.py --def $(SPARE_ECO_DEF) --used $(SPARE_ECO_USED) $(spare_eco_options) \
-	    --out $(dir $(SPARE_ECO_DEF))reports/spares.txt
-
-check-spare-report-faults-eco2: $(SPARE_ECO_DEF) $(SPARE_ECO_USED) build/rdv_slice/rdv_slice.lef
-	PYTHON=$(PYTHON) tests/check_spare_report_faults $(SPARE_ECO_DEF) $(spare_eco_options) \
-	    --used $(SPARE_ECO_USED)
-
 # The slice view's minimum period at SS within each grade's clock, ahead of
 # the top's sign-off on that view (specification 5.6)
 check-min-period: build/rdv_slice/rdv_slice_SS.lib
@@ -267,7 +241,7 @@ VIEW_CHECK_ENV = PNR="$(PNR_PIN) $(PNR)" PYTHON_EXE=$(PYTHON_EXE) \
 
 .PHONY: views check-views check-views-faults
 views: $(VIEW_FILES)
-	$(PYTHON) scripts/views_signoff.py --out $(VIEW_OUT)/signoff $(addprefix --level ,$(RELEASE_CONFIGS)) \
+	$(PYTHON) scripts/views_signoff.py --out $(VIEW_OUT)/signoff $(addprefix --level ,$(GRADE_CONFIGS)) \
 	    $(if $(filter 1,$(RELEASE)),--release)
 	cd $(VIEW_OUT) && sha256sum $(notdir $(VIEW_FILES)) $$(find signoff -type f | sort) > SHA256SUMS
 	@echo "views in $(VIEW_OUT), listed in $(VIEW_OUT)/SHA256SUMS"
@@ -280,25 +254,23 @@ check-views: views
 check-views-faults: views
 	$(VIEW_CHECK_ENV) tests/check_views_faults $(VIEW_OUT)
 
-# view_copies LEVEL FOLDER: the level's routed layout, views and models under
-# their hand-off names.  Release 1.4 hands off release 1.3's slice and the
-# eco2 top.
+# view_copies LEVEL: the level's routed views and models under their hand-off names
 define view_copies
-$(VIEW_OUT)/$(1).lef: $(2)/$(1).lef
+$(VIEW_OUT)/$(1).lef: build/$(1)/$(1).lef
 	@mkdir -p $$(@D); cp $$< $$@
-$(VIEW_OUT)/$(1)_%.lib: $(2)/$(1)_%.lib
+$(VIEW_OUT)/$(1)_%.lib: build/$(1)/$(1)_%.lib
 	@mkdir -p $$(@D); cp $$< $$@
-$(VIEW_OUT)/$(1)_%.spef: $(2)/final.spef
+$(VIEW_OUT)/$(1)_%.spef: build/$(1)/final.spef
 	@mkdir -p $$(@D); cp $$< $$@
-$(VIEW_OUT)/$(1).gds: $(2)/final.gds
-	@mkdir -p $$(@D); cp $$< $$@
-$(VIEW_OUT)/$(1).v: $(2)/final.odb
-	@mkdir -p $$(@D); cp $(2)/final.v $$@
-$(VIEW_OUT)/$(1).def: $(2)/final.odb
-	@mkdir -p $$(@D); cp $(2)/final.def $$@
 endef
-$(eval $(call view_copies,rdv_slice,build/rdv_slice))
-$(eval $(call view_copies,rdv_top,$(ECO2_TOP)))
+$(foreach level,$(LEVELS),$(eval $(call view_copies,$(level))))
+
+$(VIEW_OUT)/%.gds: build/%/final.gds
+	@mkdir -p $(@D); cp $< $@
+$(VIEW_OUT)/%.v: build/%/final.odb
+	@mkdir -p $(@D); cp build/$*/final.v $@
+$(VIEW_OUT)/%.def: build/%/final.odb
+	@mkdir -p $(@D); cp build/$*/final.def $@
 $(VIEW_OUT)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D); cp $< $@
 $(VIEW_OUT)/restricted_view.py: scripts/restricted_view.py
@@ -313,4 +285,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views eco2-rtl eco2-synth eco2-patch eco2-route eco2-gds eco2-path eco2-views eco2-proof eco2-directed check-eco2-faults views check-views check-views-faults signoff release pictures check-floorplan check-min-period start-defs check-port-budgets spare-report spare-report-eco2 flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed status-proof status-directed early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period start-defs check-port-budgets spare-report flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed status-proof status-directed early equiv model"
