@@ -1871,6 +1871,18 @@ at the default seed, holds none in the new term: its 30 mutants score
 93.3% on all logic and 95% on control, with release 1.3's three
 survivors.
 
+In release 1.5 the change stands in ``rtl/`` itself, and the tests above
+run there under new names, in CI and among sign-off's project checks.
+``make status-proof`` runs the four proof tasks (``formal/status``), and
+``formal/status/release_rtl`` writes release 1.3's ``rdv_counters``,
+``rdv_axi_slave`` and ``rdv_clock_gate`` for the miter from commit
+``a5063a6`` at each run. ``make status-directed`` runs the directed
+simulation (``tb/rdv_status_tb.sv``), and ``STATUS_RTL`` names another
+copy of the RTL for both targets. ``tests/check_status_mutants`` plants
+the ten mutants in copies of ``rtl/``, and requires release 1.3's RTL from
+the same commit to fail the status bit proof, the miter's cover task and
+the directed run.
+
 17.6 Sign-off
 -------------
 
