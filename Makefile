@@ -122,7 +122,8 @@ check-cells-placed: build/rdv_slice/detail_place.def
 # The check-hold-% and check-floorplan-routed-% patterns stay off .PHONY,
 # whose targets no pattern rule serves.
 .PHONY: signoff flat-timing $(addprefix flat-timing-,$(GRADES)) scan-check-routed check-cells-all \
-        check-clock-balance $(addprefix check-clock-balance-,$(GRADES)) check-min-period
+        check-clock-balance $(addprefix check-clock-balance-,$(GRADES)) check-min-period \
+        check-bank-gates $(addprefix check-bank-gates-,$(GRADES))
 signoff:
 	scripts/run_signoff
 
@@ -177,6 +178,12 @@ check-port-budgets-%: build/rdv_top/final.odb build/rdv_slice/final.odb
 check-clock-balance: $(addprefix check-clock-balance-,$(GRADES))
 $(addprefix check-clock-balance-,$(GRADES)): check-clock-balance-%: build/rdv_top/final.odb
 	GRADE=$* PNR="$(PNR_PIN) $(PNR)" scripts/check_clock_balance
+
+# Each bank's clock gate on the routed slice: its gating check, the bank's
+# read and input paths, and its clock against the registers, at SS and FF
+check-bank-gates: $(addprefix check-bank-gates-,$(GRADES))
+$(addprefix check-bank-gates-,$(GRADES)): check-bank-gates-%: build/rdv_slice/final.odb
+	PNR="$(PNR_PIN) $(PNR)" scripts/check_bank_gates $*
 
 
 # Spare-cell clusters on each level's routed DEF: contents, tie nets, area
@@ -285,4 +292,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period start-defs check-port-budgets spare-report flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed status-proof status-directed early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period check-bank-gates start-defs check-port-budgets spare-report flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed status-proof status-directed early equiv model"
