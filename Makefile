@@ -179,6 +179,17 @@ check-clock-balance: $(addprefix check-clock-balance-,$(GRADES))
 $(addprefix check-clock-balance-,$(GRADES)): check-clock-balance-%: build/rdv_top/final.odb
 	GRADE=$* PNR="$(PNR_PIN) $(PNR)" scripts/check_clock_balance
 
+# Power of each sign-off run by cell class and unit, after make signoff
+.PHONY: power-breakdown
+power-breakdown:
+	@set -e; for suffix in "" _1ghz; do \
+	    for level in rdv_slice rdv_top; do \
+	        scripts/power_breakdown.py --run build/signoff/$$level$$suffix --netlist build/$$level/final.v \
+	            --label "$$level$$suffix" > build/signoff/power_$$level$$suffix.txt; \
+	        echo "build/signoff/power_$$level$$suffix.txt"; \
+	    done; \
+	done
+
 # Each bank's clock gate on the routed slice: its gating check, the bank's
 # read and input paths, and its clock against the registers, at SS and FF
 check-bank-gates: $(addprefix check-bank-gates-,$(GRADES))
@@ -292,4 +303,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period check-bank-gates start-defs check-port-budgets spare-report flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed status-proof status-directed early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period check-bank-gates power-breakdown start-defs check-port-budgets spare-report flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed status-proof status-directed early equiv model"
