@@ -94,6 +94,16 @@ STATUS_CPUS ?= 0-1
 status-proof:
 	RTL_DIR=$(STATUS_RTL) taskset -c $(STATUS_CPUS) formal/status/run_proof
 
+# The slice with gated bank clocks against release 1.4's slice: the miter's
+# proof, its covers and three planted errors (SBY with z3), on three cores.
+# POWER_MITER_RTL names another copy of rtl/, such as a planted mutant.
+POWER_MITER_RTL  ?= rtl
+POWER_MITER_CPUS ?= 0-2
+
+.PHONY: power-miter
+power-miter:
+	RTL_DIR=$(POWER_MITER_RTL) taskset -c $(POWER_MITER_CPUS) formal/power_miter/run_proof
+
 # ----------------------------------------------------------------------------
 # Constraints before routing
 # ----------------------------------------------------------------------------
@@ -303,4 +313,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period check-bank-gates power-breakdown start-defs check-port-budgets spare-report flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed status-proof status-directed early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period check-bank-gates power-breakdown start-defs check-port-budgets spare-report flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed status-proof status-directed power-miter early equiv model"
