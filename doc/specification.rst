@@ -640,6 +640,126 @@ differ at cycle 1159. Random twin runs of ``formal/slice_search.sv``, on the
 scanner before the fix, found ``bubble`` and ``rtx_req`` differences as well. ``make slice-races`` runs
 the twin run and both release races.
 
+4.8 Miter of the gated bank clocks
+----------------------------------
+
+Each of the slice's four banks takes its clock through its own clock gate
+in its wrapper (``rdv_sram_record``, ``rdv_sram_meta``), enabled by the
+bank's ``ce`` and open in shift. A macro does nothing at an edge with ``ce``
+low, so the slice must behave at its ports as release 1.4's slice (commit
+``0e8e172``), whose banks run on ``clk``. ``make power-miter`` proves this
+with SBY and z3 on a miter of the two slices (``formal/power_miter``). The
+release's slice units are read from its commit at every run and renamed, so
+the run needs the repository's history.
+
+Both slices take the same inputs, and every output port is compared at
+every edge. The proof leaves every input free, ``rst_n`` and ``scan_en``
+included, and does not space events as the distributor does. It starts at
+the first edge with ``init_done`` high, in the state below, without running
+the clear. Each register of the current slice starts equal to its twin in
+the release's.
+
+======  ========================================================================
+Value   Registers
+======  ========================================================================
+1       ``init_done``
+0       ``init_address`` and the activity flip-flops
+0       the valid flags of the input, access, read and merge registers, and the
+        output register
+0       the write buffer's valid flags and ``older``
+0       the scanner's visit flags, sweep address, pending list, fetch state,
+        held-write valid flag, ``rtx_`` outputs, ``bubble`` and its holdoff
+free    every other register, the tick counter, the registered configuration
+        and every bank word
+======  ========================================================================
+
+Each bank is one array shared by both slices and written from the release
+slice's bank port. Each slice keeps the macro's read register on its own
+bank clock, gated or not, and toggles a flop at every write that this clock
+takes. The two slices' bank ports are compared at every edge (``ce``
+always, and ``we``, address and write data while ``ce`` is high), and so
+are the read registers and the write toggles. Until the first difference,
+which fails an assertion, the shared array holds what two separate arrays
+would.
+
+Every clock gate, the banks' included, is modelled as an enable on the flops
+behind it, as in section 4.7. This is exact for the kit's latch gate when
+its enable is set up before each rising edge of ``clk``, which timing
+sign-off checks at every gate. The latch is closed while ``clk`` is high,
+and while it is open the gate's AND holds the gated clock low, so the gated
+clock rises only at edges before which the enable was high.
+
+Every register of the release slice is paired with the register of the same
+name in the current slice, 135 pairs with the banks' read registers and
+write toggles, and each pair is asserted equal at every edge. With these
+invariants the proof closes by k-induction at depth 2. In the proof and the
+planted errors the current slice's logic reads the release slice's
+registers, and its own registers feed only their compares. An assertion
+first fails at the same edge with or without this substitution, because
+until then every pair is equal. Without it z3 must also show the two copies
+of the unchanged logic equal, which took 240 s (task ``proof_plain``,
+outside CI).
+
+The covers run without the substitution, in functional mode (``scan_en``
+low, ``rst_n`` high) and at the smallest ``TIMEOUT`` of 1 tick, from the
+same start state. The run fails if any cover is not reached within 12
+edges. The covers are given below.
+
+==============  ================================================  ====
+Cover           Condition                                         Edge
+==============  ================================================  ====
+``merge``       a follower in the read register merges against    4
+                the merge register
+``completion``  a ``COMPLETE`` status word at ``sts_``            5
+``forward``     an event's record taken from the merge register   5
+                or a buffer entry
+``abort``       an abort word at ``rtx_``                         8
+``resend``      a resend word at ``rtx_``                         8
+==============  ================================================  ====
+
+Three planted errors are applied as patches to copies of ``rtl/``, and each
+must fail with a trace from the start state. They are listed below with the
+first assertion that fails.
+
+===================  ================================================  ======================================  ====
+Planted error        Change                                            First failing assertion                 Edge
+===================  ================================================  ======================================  ====
+``read_register``    record banks' read register clocked for event     bank 0's read register                  5
+                     reads and writes only, so a scanner read is lost
+``output_register``  output register's gate enabled by ``m_valid``     ``sts_valid``, ``sts_data``             6
+                     alone, so the last word repeats
+``write_gate``       metadata banks' gate enabled by ``ce & ~we``,     bank 0's write toggle                   5
+                     so writes are lost
+===================  ================================================  ======================================  ====
+
+The tasks and their results are listed below, from one run of ``make
+power-miter`` on three cores, which took 2 min 45 s. Task times vary with
+the load of the machine, and the covers took 113 s in an earlier run. The
+script fails on any other outcome, a time-out included.
+
+=====================  =========================================  ===========  =====  ===============================
+Task                   Property                                   Mode, depth  Time   Result
+=====================  =========================================  ===========  =====  ===============================
+``proof``              the two slices equal                       prove, 2     17 s   PASS by k-induction
+``cover``              the five covers above                      cover, 12    164 s  all reached
+``read_register``      planted error                              bmc, 12      33 s   refuted at edge 5
+``output_register``    planted error                              bmc, 12      33 s   refuted at edge 6
+``write_gate``         planted error                              bmc, 12      26 s   refuted at edge 5
+``proof_plain``        the proof without the substitution         prove, 1     240 s  PASS by k-induction
+``cover_unreached``    a cover of ``sweep_done``, which needs     cover, 12    48 s   not reached, the run fails
+                       768 edges at least
+=====================  =========================================  ===========  =====  ===============================
+
+The last two tasks are run by name (``formal/power_miter/run_proof
+proof_plain``). Without the substitution the planted errors also fail, at
+the same edges (``output_register`` at the ports ``sts_valid`` and
+``sts_data``). A clock-gate wrapper whose test enable is tied low fails
+the proof at edge 1 on a base-case trace with ``scan_en`` high.
+
+The miter covers the slice's RTL alone. The top, the netlists, the timing
+of the gates' enables and the scan chains, which are stitched after
+placement, are left to sign-off.
+
 5. Top level
 ============
 
