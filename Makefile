@@ -212,9 +212,11 @@ $(addprefix check-bank-gates-,$(GRADES)): check-bank-gates-%: build/rdv_slice/fi
 # layout adds clusters until every register lies within 25 um of one
 # (flow/spares.tcl).  The slice's limit is half the diagonal of its 33 um
 # grid plus half a cluster's width; the top's allows 3 um over the reach
-# for half a cluster's width and the moves of detailed placement.
+# for half a cluster's width and the moves of detailed placement.  The
+# top's count follows its placement: 15 on release 1.3's layout, 14 on
+# release 1.5's (specification, section 16.2).
 SPARE_CLUSTERS_rdv_slice := 9
-SPARE_CLUSTERS_rdv_top   := 15
+SPARE_CLUSTERS_rdv_top   := 14
 SPARE_DISTANCE_rdv_slice := 25
 SPARE_DISTANCE_rdv_top   := 28
 SPARE_LEF_rdv_top        := --lef build/rdv_slice/rdv_slice.lef
