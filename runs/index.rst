@@ -53,6 +53,7 @@ R32   eco2 top    285bd53    sign-off       +43.9     0         +13.8      --   
 R33   eco2 top    285bd53    sign-off       +43.9     0         +13.8      --        0      recorded, PASS both grades
 R34   both        0e8e172    release        +26.4     0         +10.2      --        0      release 1.4, PASS, both grades
 R35   both        0e8e172    power report   --        --        --         --        --     R34's power, by class and unit
+R36   both        a5571db    sign-off       +18.0     0         +12.5      --        0      gated banks, PASS both grades
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
@@ -71,4 +72,6 @@ R30 on, both levels are release 1.3's new base with spare cells, whose
 RTL holds the saturating counters, and the row gives the slice's figures
 at 1.0 GHz, its tightest. R32 and R33 give the 1.0 GHz figures of the ECO
 top of ``eco2``, made with metal and vias on release 1.3's top, and R34
-the slice's again in the release of that top.
+the slice's again in the release of that top. R35 reads R34's power
+reports, and from R36 on both levels are release 1.5's base layout with
+gated bank clocks.
