@@ -725,3 +725,88 @@ tests and its sign-off configurations, ``rdv_top_eco2`` and
        reads the five counters.
      - The interface specification, section 7.3, and the integration
        notes, section 13.1.
+
+6. Power recovery
+=================
+
+A review of the plan of release 1.5, a new base with less power at both
+grades, gave the cases P-1 to P-5. The measured breakdown of release 1.4
+(run R35) then showed that the banks' clock pins, not the standard cells,
+hold most of the power that can be recovered, and release 1.5 gates the
+banks' clocks (specification, section 18). The rules below bind every
+clock gate of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P-1
+     - The spine ORs the eight slices' status and retransmit words, so an
+       idle slice must drive zeros. If slice 3 sends status S1 in cycle t
+       and is idle in t+1 while slice 5 sends S2, a gated slice 3 output
+       register still drives S1 and the egress loads S1|S2. A gated
+       distributor register keeps its one-hot valid in an empty slot, and
+       the slice takes the same event twice.
+     - serious
+     - Every valid bit, the slice output register (stage 7) and the
+       retransmit data keep loading, or are gated only on "valid in or
+       valid out". Release 1.5 adds no gate on any of them; the output
+       register keeps its gate on ``m_valid | sts_valid | ~rst_n``. The
+       gather is not a lever.
+     - The slice miter proof and its planted error "output register gated
+       on its valid alone" (specification, section 4.8), and the locked
+       testbench in sign-off.
+   * - P-2
+     - An enable taken from the distributor's one-hot valid up to 385 um
+       away, or from the OR of the eight stage-7 valids, has 40 to 60 ps
+       less slack than the data beside it, against +43.9 ps at the top at
+       1.0 GHz, and those stages load in most cycles.
+     - serious
+     - The top's stages 2, 8 and 9 and the slice input register stay
+       ungated. Release 1.5 adds no gate at the top, and the bank gates
+       take their enables from each slice's own bank arbiter.
+     - Sign-off slack of the slice and the top at 1.0 GHz, and flat timing
+       (section 18.3).
+   * - P-3
+     - Separate gates for the read, forward and merge registers move the
+       point where the merge loop's launch and capture clocks part above
+       the gates, which costs 6 to 9 ps of reconvergence credit against
+       the slice's 26.4 ps at 1.0 GHz.
+     - serious
+     - Release 1.5 adds no gate in the merge loop. Its registers keep
+       release 1.4's gates, whose timing release 1.4 signed off, and the
+       loop was timed at SS and 1.0 GHz at placement before the rest was
+       built (section 18.3). The rule's single shared gate is therefore
+       not built.
+     - The slice's placed timing in run R36, and its sign-off slack of at
+       least 15 ps at 1.0 GHz.
+   * - P-4
+     - A miter run from reset for the pipeline's depth plus two cycles ends
+       inside the 256-cycle bank clear, so no event merges and no resend is
+       reached, and a read register gated by the event valid alone would
+       never be refuted.
+     - serious
+     - The slice miter starts after the clear, with one bank array shared
+       by both slices, and closes by k-induction with every register pair
+       tied. Its covers reach a merge, a forward, a completion, a resend
+       and an abort at a timeout of one tick. Three planted errors are
+       each refuted by a trace: the record banks' read register loaded
+       for event reads alone (no pipeline register holds the read data for
+       both the pipeline and the scanner, so the scanner's read is lost
+       there), the output register gated on ``m_valid`` alone, and a
+       metadata bank gate enabled on reads alone.
+     - ``make power-miter`` in CI (specification, section 4.8).
+   * - P-5
+     - The plan put leakage under 1% of the total. From the two totals of
+       release 1.4 it is about 4.4 mW.
+     - serious
+     - The breakdown takes leakage from sign-off: 4.12 mW in the banks and
+       0.12 mW in all standard cells at 900 MHz. A slower threshold
+       flavor can save at most the cells' 0.12 mW, so no cell is swapped
+       for it.
+     - Run R35, and the power check at both grades.

@@ -1731,20 +1731,25 @@ and every register lies within the level's limit of a spare of each kind.
 Distances run from centre to centre. The limit is 25 um in the slice, half
 the diagonal of its grid and half a cluster's width, and 28 um at the top,
 the reach of 25 um with 3 um for half a cluster and the moves of detailed
-placement. The figures of run R30 are given below.
+placement. The figures of release 1.5's layout (run R36) are given below,
+with those of release 1.3 (run R30) in brackets where they differ. The
+top adds clusters until every register is within reach, so its count
+follows its placement.
 
-===================================  ===================  ===================
-Item                                 ``rdv_slice``        ``rdv_top``
-===================================  ===================  ===================
-clusters                             9                    15
-spare cells                          135                  225
-spare area                           15.75 um2            26.24 um2
-share of the level's cell area       1.00%                2.77%
-registers measured                   1,936                1,117
-largest distance, over the kinds     20.89 to 21.69 um    24.34 to 24.81 um
-95th percentile, over the kinds      17.11 to 17.39 um    22.12 to 22.46 um
-routed utilization, spares counted   55.9%                not judged
-===================================  ===================  ===================
+===================================  ====================  ==========================
+Item                                 ``rdv_slice``         ``rdv_top``
+===================================  ====================  ==========================
+clusters                             9                     14 (15)
+spare cells                          135                   210 (225)
+spare area                           15.75 um2             24.49 um2 (26.24 um2)
+share of the level's cell area       1.00%                 2.64% (2.77%)
+registers measured                   1,936                 1,117
+largest distance, over the kinds     22.11 to 22.59 um     24.23 to 24.84 um
+                                     (20.89 to 21.69 um)   (24.34 to 24.81 um)
+95th percentile, over the kinds      18.20 to 18.55 um     21.86 to 22.30 um
+                                     (17.11 to 17.39 um)   (22.12 to 22.46 um)
+routed utilization, spares counted   55.9%                 not judged
+===================================  ====================  ==========================
 
 The slice's routed utilization of 55.9% is within its band of 54% plus or
 minus 2 points with 0.1 point to spare (release 1.1: 55.6%). The nine
@@ -1764,6 +1769,10 @@ layout. The ECO of section 17 is such a fix.
 
 17. Metal-only ECO eco2
 =======================
+
+This section describes release 1.4. Release 1.5 holds the change in
+``rtl/`` and is a new layout (section 18), and release 1.4 is built from
+its own commit.
 
 Release 1.4 adds one status bit, ``STATUS`` bit 1 (``SATURATED``), which
 reads 1 while any of the five word counters holds ``0xFFFFFFFF``
@@ -2033,3 +2042,138 @@ register by register.
 Release 1.4 is signed off in four configurations: release 1.3's slice
 configurations, ``rdv_slice`` and ``rdv_slice_1ghz``, unchanged, and the
 two of the ECO top above.
+
+18. Power recovery
+==================
+
+Release 1.5 is a new base layout of both levels that takes less power at
+both grades, with the function of release 1.4 and every limit of release
+1.4. ``STATUS`` bit 1 now stands in ``rtl/`` (section 17.5). The banks'
+clocks run only in the cycles that enable a bank. Power is measured by
+sign-off at TT on the final netlist with extracted parasitics, on the
+workload run of the testbench (``+test=workload``), at each grade's
+period. The top's figure holds each slice at its own run's power.
+
+18.1 Breakdown
+--------------
+
+The power of release 1.4 splits as follows (run R35, from the power checks
+of release run R34). Sign-off counts each bank at its Liberty power, which
+the macro's view charges at every clock edge whatever ``ce_in`` is, and
+adds the limits' fixed figure of the bank (3.0 and 1.2 mW, 3.34 and
+1.34 mW at 1.0 GHz).
+
+================================  ==========  ==========
+Part                              900 MHz     1.0 GHz
+================================  ==========  ==========
+banks, fixed figures (32)         67.20 mW    74.88 mW
+banks, clock pins                 77.65 mW    86.27 mW
+banks, leakage                    4.12 mW     4.12 mW
+standard cells of the slices      8.85 mW     9.82 mW
+standard cells of the top         2.40 mW     2.66 mW
+block                             160.23 mW   177.76 mW
+================================  ==========  ==========
+
+All standard cells of the block take 11.25 mW at 900 MHz, with 0.12 mW of
+leakage, so the goals of 144.2 mW and 159.98 mW, 16.03 and 17.78 mW lower,
+can be reached only through the banks' clock pins. 87.2% of the slice's
+registers and 72.6% of the top's were behind clock gates already, among
+them every stage of the slice pipeline from stage 4 to stage 7.
+
+18.2 Bank clock gates
+---------------------
+
+Each bank wrapper (``rdv_sram_record``, ``rdv_sram_meta``) clocks its
+macro through a clock gate (``rdv_clock_gate``) whose enable is the bank's
+own ``ce`` from the bank arbiter (section 3.4), and whose test enable is
+``scan_en``. The enables are listed below with their duty in the workload
+run of release 1.4.
+
+==================  ============================================================  ===========
+Bank                Enable (``ce``)                                               Duty
+==================  ============================================================  ===========
+``u_rec_bank0/1``   clear, event read, write-buffer drain, scanner fetch          8.8%, 11.8%
+``u_meta_bank0/1``  clear, sweep read, event write, held write, refresh            35.0%, 35.4%
+==================  ============================================================  ===========
+
+A bank does nothing at a clock edge with ``ce`` low: it writes nothing and
+holds its read data, in the macro's view and in the plain-write models
+(section 3.6). The gate therefore changes no value at the slice's ports,
+and the slice miter proof of section 4.8 shows it. In shift the gates are
+open and the banks are clocked as in release 1.4. The gates take their
+enables from each slice's own arbiter, so no enable crosses the spine
+(design review, P-2), and no register of the pipeline gains or loses a
+gate (P-1, P-3).
+
+The tree builder balances the banks' clock pins through the gates with
+the registers. ``make check-bank-gates`` times each gate on the routed
+slice at SS and FF: its gating check, the paths from the bank's read data
+and those to the bank's inputs, and the bank's clock arrival against the
+mean over the slice's registers. On the layout of run R36 at 1.0 GHz, the
+least slack of each is given below.
+
+==============================  ============  ============
+Item                            SS, setup     FF, hold
+==============================  ============  ============
+gating check                    +228.7 ps     +113.5 ps
+bank read paths                 +272.7 ps     +173.2 ps
+bank input paths                +122.4 ps     +15.1 ps
+bank clock against registers    +6.4 to       +3.6 to
+                                +9.0 ps       +6.2 ps
+==============================  ============  ============
+
+18.3 Clock-gating plan
+----------------------
+
+Every register that must read zero when idle keeps loading, or is gated
+only on "valid in or valid out" (design review, P-1): every valid bit, the
+slice output register (stage 7, gated on ``m_valid | sts_valid | ~rst_n``)
+and the retransmit data. The top's stages 2, 8 and 9 and the slice input
+register (stage 3) are not gated (P-2). The merge loop's registers keep
+release 1.4's gates (``u_r_gate``, ``u_read_gate``, ``u_forward_gate``,
+``u_m_gate``), so the loop's clocks part where they did in release 1.4.
+No gate was added in the loop, and the rule of a single shared gate for
+the loop (P-3) is therefore not built. At placement (SS, 1.0 GHz, ideal
+clocks) the loop's worst path, ``u_pipe.r_use_forward`` to
+``u_pipe.m_record[39]``, kept +103.6 ps, and +71.1 ps on the routed slice
+with its clock tree, in the flow's reports of run R36.
+
+The slice has 39 gates (35 of release 1.4 and the four bank gates) and the
+top 30. Every gate is an ICG cell in ``rdv_clock_gate``, which the layout
+may size up, with ``scan_en`` on its test enable, and every register stays
+on a scan chain.
+Sign-off's slack check times every gating check in both modes and at every
+corner.
+
+18.4 Power at TT
+----------------
+
+The power of release 1.5 at TT on the workload run is given below against
+release 1.4 (runs R34 and R36). The goals are those of the top's limits at
+each grade.
+
+==================================  ==========  ==========  ==========  ==========
+Figure                              900 MHz,    900 MHz,    1.0 GHz,    1.0 GHz,
+                                    1.4         1.5         1.4         1.5
+==================================  ==========  ==========  ==========  ==========
+slice                               19.73 mW    12.22 mW    21.89 mW    13.54 mW
+banks' clock pins, one slice        9.71 mW     2.23 mW     10.78 mW    2.47 mW
+standard cells, one slice           1.11 mW     1.07 mW     1.23 mW     1.19 mW
+standard cells of the top           2.40 mW     2.28 mW     2.66 mW     2.53 mW
+block                               160.23 mW   100.00 mW   177.76 mW   110.86 mW
+goal                                --          144.2 mW    --          159.98 mW
+==================================  ==========  ==========  ==========  ==========
+
+The saving, 60.2 mW at 900 MHz and 66.9 mW at 1.0 GHz, is what the banks'
+views charge for clock edges in cycles that enable no bank. The views are
+typical only, and they give no figure for a cycle with ``ce_in`` low, so
+the saving on silicon depends on the production memory's own clock and
+enable power. The fixed figures of the limits, 67.2 mW and 74.9 mW for the
+32 banks, are counted unchanged.
+
+Three further levers were sized from the breakdown and not taken: gating
+more registers (the slice's pipeline stages 4 to 7 are gated already, and
+its ungated registers draw under 0.1 mW), a slower threshold flavor for
+cells with slack (all cell leakage is 0.12 mW, design review P-5), and
+fewer hold buffers (0.33 mW in all). Each is under 1% of the goal's
+margin.
