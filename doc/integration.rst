@@ -627,9 +627,8 @@ README.
 10. Open items
 ==============
 
-Nothing fails in the sign-off of either level at either grade (run R30 for
-release 1.3, run R33 for the ECO top of release 1.4). The items below are
-known and left as they are.
+Nothing fails in the sign-off of either level at either grade (run R36
+for release 1.5). The items below are known and left as they are.
 
 ==============================  ==================================================================
 Item                            State
@@ -648,10 +647,9 @@ Flat port budgets               Timed flat, the port budgets are referenced to t
                                 inputs against +12.6 ps on the slice views (run R26).
 TT timing models                Read by ``make check-views`` from release 1.4 on, with every
                                 corner's SPEF; release 1.3's TT views were handed off unread.
-Spares after ``eco2``           The ECO took the only ``AND2``, ``OR2`` and ``OAI22`` of top
-                                clusters 12 and 14, so a later fix in the east strip finds those
-                                kinds up to 50.2 um away (run R32), or uses ``NAND2``, ``NOR2``
-                                and ``INV``, which stay within 24.8 um.
+Bank idle power                 The banks' views charge every clock edge and give no figure for
+                                a cycle with the enable low, so release 1.5's saving from the
+                                bank gates rests on the views (section 14.2).
 Bump plan                       The IR figures of section 7.2 hold for the bump places given
                                 there. Another bump plan needs the drop measured again.
 ==============================  ==================================================================
@@ -791,7 +789,65 @@ and clock tree are those of release 1.3's routed top. A netlist
 comparison or an LVS at chip level sees the spares that the ECO used as
 logic of the read path, and the other spares as before (section 12.1).
 
-13.3 Earlier releases
+14. Release 1.5
+===============
+
+Release 1.5 is a new base layout of both levels that takes less power, a
+drop-in for releases 1.0 to 1.4 at both grades. The function is release
+1.4's, ``STATUS`` bit 1 included, now in the RTL. Inside each slice every
+bank's clock runs through a clock gate that opens only in cycles in which
+the bank is read or written (specification, section 18). The ports, the
+pin shapes, their edges and order, the outline, the bumps and the top's
+port budgets are those of release 1.0, which the frozen check of each
+sign-off configuration confirms against release 1.0's layout.
+
+14.1 Software
+-------------
+
+Nothing changes for software. ``STATUS`` bit 1 reads as in release 1.4,
+and the revision rule of section 13.1 holds for release 1.5 as well.
+
+14.2 Integration
+----------------
+
+Every hand-off view is new, since the layout is. The top is signed off
+again as ``rdv_top`` and ``rdv_top_1ghz``. The bank gates lie inside the
+slice and take their enables there, so the top's clock and the slice's
+clock pin are as before, and the slice views carry the gated banks'
+timing. Power at TT on the workload run and the static drop at that power
+are given below for each grade (run R36).
+
+==================================  ===================  ===================
+Item                                900 MHz              1.0 GHz
+==================================  ===================  ===================
+power, block                        100.00 mW            110.86 mW
+power, one slice                    12.22 mW             13.54 mW
+power, release 1.4's block          160.23 mW            177.76 mW
+static IR drop, slice (VSS)         0.075%               0.083%
+static IR drop, top (VDD)           0.98%                1.09%
+==================================  ===================  ===================
+
+The power figures count each of the 32 banks at the limits' fixed figure
+plus its Liberty power. The banks' views give an energy for every clock
+edge and none for a cycle with the bank's enable low, so the chip's own
+power budget should take the banks' idle power from the production
+memory's data when it replaces these views. The IR figures of section
+7.2 are release 1.3's, and the drop of release 1.5 is lower at both grades
+because its power is.
+
+The main figures of release 1.5 are given below, from run R36. The README
+holds the full table of targets and results.
+
+=====================================  ===========================  ===========================
+Item                                   900 MHz                      1.0 GHz
+=====================================  ===========================  ===========================
+slice setup SS / hold FF               +65.7 / +12.5 ps             +18.0 / +12.5 ps
+top setup SS / hold FF, slice views    +142.8 / +10.4 ps            +31.8 / +10.4 ps
+flat setup SS / hold FF                +156.1 / +5.7 ps             +45.1 / +5.7 ps
+clk_axi against clk, SS / FF           +1.8 / +0.4 ps               same
+=====================================  ===========================  ===========================
+
+14.3 Earlier releases
 ---------------------
 
 Each release is built from its own commit, in a clean clone with an empty
@@ -805,6 +861,7 @@ Release    Commit       Content
 1.1        ``180eee0``  one layout of both levels at both grades
 1.2        ``d2e5daa``  release 1.1's top with the ECO ``eco1``
 1.3        ``a5063a6``  new base layout with spare cells
+1.4        ``0e8e172``  release 1.3's slices and the ECO top of ``eco2``
 =========  ===========  ====================================================
 
 CI fails one of its 38 steps on commit ``a5063a6``, the spare report's
