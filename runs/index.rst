@@ -54,6 +54,7 @@ R33   eco2 top    285bd53    sign-off       +43.9     0         +13.8      --   
 R34   both        0e8e172    release        +26.4     0         +10.2      --        0      release 1.4, PASS, both grades
 R35   both        0e8e172    power report   --        --        --         --        --     R34's power, by class and unit
 R36   both        a5571db    sign-off       +18.0     0         +12.5      --        0      gated banks, PASS both grades
+R37   both        64a2ee8    release        +18.0     0         +12.5      --        0      release 1.5, PASS, both grades
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
