@@ -4,11 +4,14 @@
 
 `default_nettype none
 
-module rdv_reset_sync (
+module rdv_reset_sync #(
+  parameter HOLD_STAGES = 0
+) (
   input  wire clk,
   input  wire rst_in_n,
   input  wire scan_mode,
   output wire rst_gate_n,
+  output wire rst_notice_n,
   output wire rst_logic_n
 );
 
@@ -36,15 +39,39 @@ module rdv_reset_sync (
     .QN     (stage2_qn)
   );
 
+  wire logic_out_n;
+
   // Logic reset, both edges synchronous
   always @(posedge clk) begin
     logic_meta_n <= stage2_qn;
     logic_sync_n <= logic_meta_n;
   end
 
+  // Hold stages
+  // rst_notice_n falls HOLD_STAGES edges before the logic reset, so that a
+  // port of another clock can close before the logic behind it is reset.
+  generate
+    if (HOLD_STAGES == 0) begin : g_direct
+      assign logic_out_n = logic_sync_n;
+    end else begin : g_hold
+      reg [HOLD_STAGES:1] hold_n;
+      integer stage;
+
+      always @(posedge clk) begin
+        hold_n[1] <= logic_sync_n;
+        for (stage = 2; stage <= HOLD_STAGES; stage = stage + 1) begin
+          hold_n[stage] <= hold_n[stage - 1];
+        end
+      end
+
+      assign logic_out_n = hold_n[HOLD_STAGES];
+    end
+  endgenerate
+
   // Test bypass
-  assign rst_gate_n  = stage2_qn | scan_mode;
-  assign rst_logic_n = logic_sync_n | scan_mode;
+  assign rst_gate_n   = stage2_qn | scan_mode;
+  assign rst_notice_n = logic_sync_n | scan_mode;
+  assign rst_logic_n  = logic_out_n | scan_mode;
 
 endmodule
 

@@ -60,30 +60,32 @@ module rdv_top (
   // ==========================================================================
 
   wire core_gate_n;
+  wire core_notice_n;
   wire core_logic_n;
   wire axi_gate_n;
   wire axi_logic_n;
 
-  rdv_reset_sync u_core_reset (
-    .clk         (clk),
-    .rst_in_n    (rst_n),
-    .scan_mode   (scan_mode),
-    .rst_gate_n  (core_gate_n),
-    .rst_logic_n (core_logic_n)
+  // The core logic is reset two edges after core_notice_n falls. The AXI
+  // readies sample core_notice_n, so they close at a clk_axi edge before
+  // the core registers reset, and rst_n never reaches the AXI slave.
+  rdv_reset_sync #(
+    .HOLD_STAGES (2)
+  ) u_core_reset (
+    .clk          (clk),
+    .rst_in_n     (rst_n),
+    .scan_mode    (scan_mode),
+    .rst_gate_n   (core_gate_n),
+    .rst_notice_n (core_notice_n),
+    .rst_logic_n  (core_logic_n)
   );
 
-  // The register slave also leaves reset only with the core, so that its
-  // port gate covers both resets and no clk path reaches an axi_ output.
-  wire axi_reset_in_n;
-
-  assign axi_reset_in_n = rst_axi_n & rst_n;
-
   rdv_reset_sync u_axi_reset (
-    .clk         (clk_axi),
-    .rst_in_n    (axi_reset_in_n),
-    .scan_mode   (scan_mode),
-    .rst_gate_n  (axi_gate_n),
-    .rst_logic_n (axi_logic_n)
+    .clk          (clk_axi),
+    .rst_in_n     (rst_axi_n),
+    .scan_mode    (scan_mode),
+    .rst_gate_n   (axi_gate_n),
+    .rst_notice_n (),
+    .rst_logic_n  (axi_logic_n)
   );
 
   // ==========================================================================
@@ -421,6 +423,7 @@ module rdv_top (
   wire [15:0] write_data;
   wire [1:0]  write_strobe;
   wire        core_ready;
+  wire        axi_core_ready;
   wire        memories_cleared;
   wire        reg_scan_enable;
   wire [15:0] reg_timeout;
@@ -449,11 +452,13 @@ module rdv_top (
     .cfg_retry_limit  (cfg_retry_limit)
   );
 
+  assign axi_core_ready = core_ready & core_notice_n;
+
   rdv_axi_slave u_axi_slave (
     .clk_axi              (clk_axi),
     .rst_n                (axi_logic_n),
     .axi_gate_n           (axi_gate_n),
-    .core_ready           (core_ready),
+    .core_ready           (axi_core_ready),
     .scan_en              (scan_en),
     .axi_awvalid          (axi_awvalid),
     .axi_awready          (axi_awready),
