@@ -99,9 +99,9 @@ set_output_delay {*}$axi_ref -min 0   [get_ports {scan_out[18]}]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# rst_n and rst_axi_n assert asynchronously at their synchronizers and are
-# released through them, so each port is bounded to one period of its clock
-# instead of being timed to an edge, and has no hold check.
+# rst_n and rst_axi_n each assert asynchronously at their own synchronizer
+# and are released through it, so each port is bounded to one period of its
+# clock instead of being timed to an edge, and has no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $clk_axi_period -ignore_clock_latency -from [get_ports rst_axi_n]
 set_false_path -hold -from [get_ports {rst_n rst_axi_n}]

@@ -1,16 +1,14 @@
 # ============================================================================
-# reset_net.tcl  The top's rst_n net, planned from its pin to both synchronizers
+# reset_net.tcl  The top's rst_n net, planned from its pin to the core synchronizer
 # ============================================================================
 # Sourced by detail_place.tcl at the top, after legalization and before any
 # repair.  rst_n enters at the north-west corner, and the placer sets the
-# core synchronizer in the spine beside the east strip and the AXI
-# synchronizer in the east strip by the AXI pins (specification 6.1).  The
-# net runs down the west strip to the spine, along the spine's centre line
-# to the core synchronizer, and from there through the east strip north to
-# the AND gate ahead of the AXI synchronizer.  Repeaters of one non-SLVT
-# buffer stand along that line at equal steps of at most
-# reset_repeater_step, found by query of the placed cells, the slices and
-# the pin; they and their nets are dont_touch, so that repair leaves them.
+# core synchronizer in the spine beside the east strip (specification 6.5).
+# The net runs down the west strip to the spine and along the spine's
+# centre line to the synchronizer.  Repeaters of one non-SLVT buffer stand
+# along that line at equal steps of at most reset_repeater_step, found by
+# query of the placed cells, the slices and the pin; they and their nets
+# are dont_touch, so that repair leaves them.
 
 proc reset_net_point {inst} {
     set box [$inst getBBox]
@@ -80,31 +78,30 @@ proc plan_reset_net {} {
         remove_buffers {*}$buffers
     }
     set core_pins {}
-    set axi_pins {}
+    set other_pins {}
     foreach iterm $loads {
         set name [[$iterm getInst] getName]
         if {[string match u_core_reset.* $name]} {
             lappend core_pins $iterm
         } else {
-            lappend axi_pins $iterm
+            lappend other_pins $iterm
         }
     }
-    if {[llength $core_pins] == 0 || [llength $axi_pins] != 1} {
-        error "reset_net: expected the core synchronizer's pins and one AXI gate pin, found\
-               [llength $core_pins] and [llength $axi_pins]"
+    if {[llength $core_pins] == 0 || [llength $other_pins] != 0} {
+        error "reset_net: expected the core synchronizer's pins alone, found [llength $core_pins]\
+               and [llength $other_pins] others"
     }
 
-    # Geometry by query: the pin, the spine between the slice rows, both strips.
+    # Geometry by query: the pin, the spine between the slice rows, the west strip.
     set bterm [$block findBTerm $reset_net]
     set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set pin [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
                   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
-    set west 1e9; set east -1e9; set south_top -1e9; set north_bottom 1e9
+    set west 1e9; set south_top -1e9; set north_bottom 1e9
     set pin_y [lindex $pin 1]
     foreach name $slice_instances {
         set box [[$block findInst $name] getBBox]
         set west  [expr {min($west, [$box xMin] / double($dbu))}]
-        set east  [expr {max($east, [$box xMax] / double($dbu))}]
         set mid_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         if {$mid_y < ([[$block getDieArea] yMax] / 2.0 / $dbu)} {
             set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
@@ -112,12 +109,9 @@ proc plan_reset_net {} {
             set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
         }
     }
-    set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
     set spine_y  [expr {($south_top + $north_bottom) / 2.0}]
     set west_x   [expr {$west / 2.0}]
-    set east_x   [expr {($east + $die_east) / 2.0}]
     set core     [reset_net_point [[lindex $core_pins 0] getInst]]
-    set gate     [reset_net_point [[lindex $axi_pins 0] getInst]]
 
     # Trunk: pin, west strip, spine, core synchronizer.
     set trunk [list $pin [list $west_x $pin_y] [list $west_x $spine_y] [list [lindex $core 0] $spine_y] $core]
@@ -133,20 +127,6 @@ proc plan_reset_net {} {
         set driven [[$buffer findITerm Y] getNet]
         incr index
     }
-    # Branch: from the last trunk repeater (or the pin) through the east
-    # strip to the AXI gate, inserted from the gate back.
-    set start [expr {[llength $trunk_points] ? [lindex $trunk_points end] : $pin}]
-    set branch [list $start [list $east_x [lindex $start 1]] [list $east_x [lindex $gate 1]] $gate]
-    lassign [reset_net_steps $branch $reset_repeater_step] branch_length branch_points
-    set load [lindex $axi_pins 0]
-    foreach point [lreverse $branch_points] {
-        set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $reset_repeater \
-                        -load_pins [list [[$load getInst] getName]/[[$load getMTerm] getName]] \
-                        -location $point -buffer_name rst_repeat_$index -net_name rst_n_stage_$index]]]
-        lappend made $buffer
-        set load [$buffer findITerm A]
-        incr index
-    }
 
     set nets [list $reset_net]
     foreach buffer $made {
@@ -154,9 +134,8 @@ proc plan_reset_net {} {
     }
     set_dont_touch [lmap buffer $made {$buffer getName}]
     set_dont_touch $nets
-    puts [format "reset net: %d buffers taken out, trunk %.1f um with %d repeaters, AXI branch %.1f um with %d,\
-                  spine at y %.2f um, %s" [llength $buffers] $trunk_length [llength $trunk_points] \
-              $branch_length [llength $branch_points] $spine_y $reset_repeater]
+    puts [format "reset net: %d buffers taken out, trunk %.1f um with %d repeaters, spine at y %.2f um, %s" \
+              [llength $buffers] $trunk_length [llength $trunk_points] $spine_y $reset_repeater]
     foreach buffer $made {
         lassign [reset_net_point $buffer] x y
         puts [format "reset repeater %s at (%.1f, %.1f)" [$buffer getName] $x $y]

@@ -74,10 +74,9 @@ reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is 0 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_axi_reset.u_gate_stage1", "u_axi_reset.u_gate_stage2", "u_core_reset.u_gate_stage1",
-          "u_core_reset.u_gate_stage2"]
+to     = ["u_core_reset.u_gate_stage1", "u_core_reset.u_gate_stage2"]
 modes  = ["func"]
-reason = "rst_n drives the core synchronizer and, ANDed with rst_axi_n, the AXI synchronizer (specification, section 6)"
+reason = "rst_n drives the core synchronizer alone (specification, section 6)"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_axi_n"]
