@@ -3610,6 +3610,119 @@ module rdv_tb;
   endtask
 
   // ==========================================================================
+  // Test: event rate with stalled transfers in the busy record bank
+  // ==========================================================================
+
+  // Slices 2 and 5 each hold +stalled=N transfers on record bank 0 that never get a chunk, so
+  // that they are resent at every sweep up to their retry limit, and eight long transfers on the
+  // same bank. Single-block chunks of the sixteen long transfers then alternate between the two
+  // slices at every edge, which leaves bank 0 of both without a free cycle. With +hot the first
+  // long transfer of slice 2 is the only one opened and takes every chunk. The rate is a
+  // measurement, so only a wrong word fails the test.
+  localparam int BANKSTALL_EDGES = 20000;
+  localparam int BANKSTALL_LONG  = 248;
+
+  task automatic test_bankstall();
+    int    slices[2];
+    int    stalled;
+    bit    hot;
+    string load;
+    int    long_ids[$];
+    int    next_offset[16];
+    int    turn;
+    int    index;
+    int    resends;
+    int    aborts;
+    int    words;
+    int    last_word_at;
+    int    accepted_at;
+    int    tenths;
+    int    last;
+    int    max;
+
+    if (!$value$plusargs("stalled=%d", stalled))
+      stalled = 248;
+    if (stalled < 0 || stalled > BANKSTALL_LONG) begin
+      fail($sformatf("+stalled=%0d outside 0 to %0d", stalled, BANKSTALL_LONG));
+      return;
+    end
+    hot = $test$plusargs("hot");
+    load = "spread";
+    if (hot)
+      load = "hot";
+    slices[0] = 2;
+    slices[1] = 5;
+    stop_cycle = 80000;
+    init_run();
+    set_config(1, 8'hFF, 7);
+    reg_write(REG_CTRL, 32'h1);
+
+    // stalled and long transfers, the two slices in turn
+    for (int address = 0; address < stalled; address++)
+      for (int k = 0; k < 2; k++)
+        offer(open_word(make_id(slices[k], 0, address), 100, 8'hFF, junk()));
+    for (int address = BANKSTALL_LONG; address < 256; address++)
+      for (int k = 0; k < 2; k++)
+        if (!hot || long_ids.size() == 0) begin
+          long_ids.push_back(make_id(slices[k], 0, address));
+          offer(open_word(long_ids[$], 65535, 8'hFF, junk()));
+        end
+    wait_quiet();
+    for (int j = 0; j < 16; j++)
+      next_offset[j] = 0;
+
+    // measured window, counters and SWEEP_MAX cleared first
+    reg_write(REG_CTRL, 32'h3);
+    resends = n_resend;
+    aborts = n_abort;
+    meas_cycles = 0;
+    meas_accepts = 0;
+    meas_offered = 0;
+    turn = 0;
+    words = n_resend + n_abort;
+    last_word_at = 0;
+    accepted_at = 0;
+    @(negedge clk);
+    meas_on = 1;
+    while (meas_offered < BANKSTALL_EDGES) begin
+      if (n_resend + n_abort != words) begin
+        words = n_resend + n_abort;
+        last_word_at = meas_cycles;
+        accepted_at = meas_accepts;
+      end
+      while (offer_q.size() < 4) begin
+        index = turn % long_ids.size();
+        offer(chunk_word(long_ids[index], next_offset[index], 1, junk()));
+        next_offset[index]++;
+        turn++;
+      end
+      @(negedge clk);
+    end
+    meas_on = 0;
+    read_sweep(last, max);
+    resends = n_resend - resends;
+    aborts = n_abort - aborts;
+
+    tenths = (meas_accepts * 10000 + meas_offered / 2) / meas_offered;
+    $display("RATE bankstall stalled=%0d load=%s offered=%0d accepted=%0d permille=%0d.%0d sweep_max=%0d",
+             stalled, load, meas_offered, meas_accepts, tenths / 10, tenths % 10, max);
+    $display("note: bankstall window of %0d edges, %0d resends and %0d aborts taken, the last at edge %0d with %0d events accepted, sweep last %0d",
+             meas_cycles, resends, aborts, last_word_at, accepted_at, last);
+    if (max == 0)
+      fail("SWEEP_MAX is 0 after the bankstall window");
+
+    // every transfer closed, owed aborts drained
+    wait_quiet();
+    for (int address = 0; address < stalled; address++)
+      for (int k = 0; k < 2; k++)
+        offer(close_word(make_id(slices[k], 0, address), junk()));
+    foreach (long_ids[j])
+      offer(close_word(long_ids[j], junk()));
+    wait_quiet();
+    drain_words(4000);
+  endtask
+
+  // ==========================================================================
   // Test: no unknown control output after minimum-length resets
   // ==========================================================================
 
@@ -3718,6 +3831,7 @@ module rdv_tb;
       "mixed":        test_mixed();
       "window":       test_window();
       "stall":        test_stall();
+      "bankstall":    test_bankstall();
       "xcheck":       test_xcheck();
       default:        fail($sformatf("unknown test %s", test));
     endcase
