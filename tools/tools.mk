@@ -67,3 +67,4 @@ include tools/equiv.mk
 include tools/scan.mk
 include tools/saturation.mk
 include tools/status.mk
+include tools/rate.mk
