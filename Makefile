@@ -94,6 +94,21 @@ STATUS_CPUS ?= 0-1
 status-proof:
 	RTL_DIR=$(STATUS_RTL) taskset -c $(STATUS_CPUS) formal/status/run_proof
 
+# Event rate with transfers stalled on the busy record bank, outside CI.
+# Each value of RATE_STALLED is a run of the spread load with that many
+# transfers stalled in each of two slices, and each of RATE_HOT a run of one
+# hot transfer with as many stalled (tools/rate.mk).  Every spread run must
+# reach the requirement's 1000 per mille, and 1.6 Tb/s of 256-byte chunks at
+# 900 MHz needs 868.
+RATE_STALLED ?= 0 60 120 248
+RATE_HOT     ?= 248
+RATE_RUNS    := $(addprefix spread:,$(RATE_STALLED)) $(addprefix hot:,$(RATE_HOT))
+RATE_CPUS    ?= 4-5
+
+.PHONY: rate-bankstall
+rate-bankstall: rate-bankstall-runs
+	scripts/check_rate --required 1000 --needed 868 $(RATE_DIR)/bankstall.txt $(RATE_RUNS)
+
 # The slice with gated bank clocks against release 1.4's slice: the miter's
 # proof, its covers and three planted errors (SBY with z3), on three cores.
 # POWER_MITER_RTL names another copy of rtl/, such as a planted mutant.
@@ -315,4 +330,4 @@ $(VIEW_OUT)/README.rst: flow/views_readme.rst
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
-	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period check-bank-gates power-breakdown start-defs check-port-budgets spare-report flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed status-proof status-directed power-miter early equiv model"
+	@echo "ci view synth place route-slice route-top gds-slice gds-top slice-views top-views views check-views check-views-faults signoff release pictures check-floorplan check-min-period check-bank-gates power-breakdown start-defs check-port-budgets spare-report flat-timing flat-timing-900mhz flat-timing-1ghz bench mutants formal slice-races saturation-proof saturation-directed status-proof status-directed power-miter rate-bankstall early equiv model"
