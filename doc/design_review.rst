@@ -115,8 +115,9 @@ runs and records no results. A case that no run exercises yet is marked
        ``axi_bvalid`` high in the same way.
      - medium
      - Each synchronizer asserts asynchronously and gates every ready and
-       valid port output of its domain. The AXI gate also covers
-       ``rst_n``. The logic reset stays synchronous (section 6).
+       valid port output of its own domain. The logic reset stays
+       synchronous (section 6). ``rst_n`` does not reach the AXI port
+       (section 7 below).
      - ``+test=reset``, no port active while ``rst_n`` is low, each reset
        alone and both together in mid-traffic, and a reset at every cycle
        of a register write and read. ``scripts/reset_xcheck``.
@@ -810,3 +811,89 @@ clock gate of the release.
        flavor can save at most the cells' 0.12 mW, so no cell is swapped
        for it.
      - Run R35, and the power check at both grades.
+
+7. Core reset and the AXI port
+==============================
+
+A review of the change that takes ``rst_n`` off the AXI slave gave the
+cases C-1 to C-3. Before it, the AXI synchronizer's input was ``rst_axi_n``
+AND ``rst_n``, so a core reset alone reset the AXI slave (specification,
+section 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C-1
+     - A read of ``TIMEOUT`` is accepted and RREADY is held low, so RVALID
+       is high. ``rst_n`` alone falls between two ``clk`` edges. RVALID,
+       ARREADY, AWREADY and WREADY fall with no ``clk_axi`` edge, and
+       RVALID never returns, so the read is never answered and an AXI
+       master hangs. A waiting BVALID is lost in the same way.
+     - serious
+     - The AXI synchronizer takes ``rst_axi_n`` alone. Under ``rst_n``
+       alone the slave keeps its state, and its outputs change only after
+       ``clk_axi`` edges.
+     - ``+test=reset``, responses waiting through ``rst_n`` of the minimum
+       length and longer at every phase, and requests offered through it.
+   * - C-2
+     - With the slave's readies taken from ``core_ready`` alone, a core
+       register reset at ``clk`` edge 3 after assertion is seen by the
+       readies only at the next ``clk_axi`` edge, 4 or 5, so a request can
+       be accepted at an edge at which the core logic is in reset. The
+       same holds for any signal of the two-flop synchronizer, since the
+       readies sample it at most every second ``clk`` edge.
+     - serious
+     - The core synchronizer gains two hold stages. The readies load
+       ``core_ready & rst_notice_n``, and ``rst_notice_n`` falls two
+       edges before the core logic reset, so the readies close at least
+       one ``clk`` edge before the core registers are reset, with a
+       metastable first stage too (specification, section 6.2).
+     - ``+test=reset``, no handshake at any ``clk_axi`` edge from edge 5
+       after assertion until the core logic has left reset.
+   * - C-3
+     - The hold stages move the core logic reset two edges later, so a
+       ``rst_n`` of the old minimum of 4 cycles opens the port gate at the
+       edge at which the last port flop is reset.
+     - medium
+     - The minimum length of ``rst_n`` becomes 6 ``clk`` cycles, which
+       keeps two cycles of margin (specification, section 6.3).
+     - ``+test=reset`` at the minimum length, and
+       ``scripts/reset_xcheck``.
+
+8. Event rate with stalls on the busy bank
+==========================================
+
+The rate requirement was judged on workloads in which no stalled transfer
+shares a record bank with the traffic. The case below was found later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 27 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E-1
+     - Two slices take events alternately, every event a progress chunk of
+       a transfer on record bank 0, and N transfers on bank 0 of each of
+       them stall with a ``TIMEOUT`` of 1 tick. Each chunk reads the bank
+       and its result drains through the write buffer into it, so the bank
+       has no free cycle, every resend takes a scan slot, and each slot
+       lowers ``evt_ready`` for two cycles for the whole block. The block
+       then takes fewer than one event per cycle.
+     - medium
+     - Not fixed. A free bank cycle for every resend needs a second bank
+       port or a write buffer that merges writes of one transfer, a change
+       of the slice's architecture. The rate stays above the 0.868 events
+       a cycle that 1.6 Tb/s of 256-byte chunks needs at 900 MHz, and the
+       miss is listed with its measured figures.
+     - ``make rate-bankstall``, which fails while the rate is below one
+       event per cycle.

@@ -385,7 +385,8 @@ that drive and sample its ports.
 5. Resets
 =========
 
-Each reset has its own synchronizer inside the block. Assertion reaches the
+Each reset has its own synchronizer inside the block and resets its own
+domain alone, so at power-up both must be applied. Assertion reaches the
 port gates at once, asynchronously, and release is synchronous to the
 reset's own clock. The minimum lengths of the interface specification,
 section 6, and the constraints of the block are given below.
@@ -393,8 +394,8 @@ section 6, and the constraints of the block are given below.
 =============  ===========  =============================  ===================================  ==================
 Reset          Clock        Minimum low time               Constraint inside the block          Resets
 =============  ===========  =============================  ===================================  ==================
-``rst_n``      ``clk``      4 ``clk`` cycles (4.444 ns     at most one ``clk`` period from      core and AXI slave
-                            or 4.000 ns)                   the pin, no hold check
+``rst_n``      ``clk``      6 ``clk`` cycles (6.667 ns     at most one ``clk`` period from      core only
+                            or 6.000 ns)                   the pin, no hold check
 ``rst_axi_n``  ``clk_axi``  4 ``clk_axi`` cycles           at most one ``clk_axi`` period from  AXI slave only
                             (8.888 ns or 8.000 ns)         the pin, no hold check
 =============  ===========  =============================  ===================================  ==================
@@ -405,12 +406,26 @@ clocks with the 2,500 ps budgets of section 6.1, and the path from
 check.
 
 After ``rst_n`` is released, every slice clears its memories in 256 ``clk``
-cycles, and ``evt_ready`` rises once all slices are done. ``STATUS`` bit 0
-then reads 1. ``rst_axi_n`` leaves the configuration, the counters and the
-event traffic unchanged. A core reset of the minimum length holds the AXI
-synchronizer's input low for only 2 ``clk_axi`` cycles, which the
-specification, section 6.3, accepts with no margin. With ``scan_mode`` high
-both synchronizers are bypassed and hold their domains out of reset.
+cycles. ``evt_ready`` rises after the EDGE_READY rising edge of ``clk`` that
+follows the release, so the first event can be accepted at the EDGE_FIRST.
+A release that meets the first edge can add one edge. ``STATUS`` bit 0
+rises at the same edge as ``evt_ready``. A read accepted at the first edge
+at which ``evt_ready`` is high returns 1, and one accepted earlier returns
+0.
+
+``rst_n`` alone leaves the AXI slave's state and outputs as they are. A
+waiting read or write response stays valid until it is taken, and the
+readies are closed from before the core logic is reset until after it has
+left reset, so a request offered through a core reset is accepted after
+it. ``rst_axi_n`` leaves the configuration, the counters and the event
+traffic unchanged. With ``scan_mode`` high both synchronizers are bypassed
+and hold their domains out of reset.
+
+``evt_ready``, ``sts_valid``, ``sts_data``, ``rtx_valid`` and ``rtx_data``
+fall asynchronously when ``rst_n`` asserts, each bit through its own gate.
+The logic that samples them, such as the receive pipeline, the ack
+generator and the transmit scheduler, must be reset with ``rst_n``, or must
+ignore these ports from the assertion of ``rst_n`` to its release.
 
 6. Port budgets
 ===============

@@ -28,8 +28,9 @@ and ``id[11:3]`` is the local index inside that slice.
 -------------
 
 The ports of the top level are listed below. Every output is driven from a
-flip-flop, gated only by the reset gate of its clock domain (section 6). The
-AXI slave's reset gate also covers ``rst_n``.
+flip-flop, gated only by the reset gate of its own clock domain (section 6).
+The gate of the ``clk`` outputs follows ``rst_n`` and that of the ``axi_``
+outputs follows ``rst_axi_n`` alone.
 
 =====================  =====  ======  ===========  ==============================
 Port                   Dir    Width   Clock        Function
@@ -97,7 +98,10 @@ The retransmit port follows the usual valid and ready rule. Once
 ``rtx_ready`` is high. ``rtx_data`` is zero while ``rtx_valid`` is low.
 
 The AXI4-Lite slave follows the AMBA AXI4-Lite rules for the signals
-listed. It holds at most one write and one read outstanding.
+listed. It holds at most one write and one read outstanding. ``axi_awready``
+and ``axi_wready`` are high at every ``clk_axi`` edge after the one that
+takes a write response, until the handshake on their own channel, while the
+core logic is out of reset.
 
 2.3 Latency and rate
 --------------------
@@ -119,6 +123,14 @@ released through its synchronizer, while the slices clear their memories
 after ``rst_n`` (section 6), while the two-entry ingress buffer is full, and
 for the two cycles of a scan slot (section 5.4). A scan slot therefore
 delays no accepted event, except one already waiting through contention.
+
+Scan slots lower the rate. A slice takes a scan slot when a pending resend
+or abort finds no free cycle on its record bank, and each slot removes two
+cycles from the whole block. A record bank that serves a chunk every other
+cycle, read by the chunk and written by its result through the write
+buffer, has no free cycle. While transfers on such a bank stall, each of
+their resends can therefore cost the block two cycles, and over ``T``
+cycles with ``S`` scan slots the block accepts at most ``T - 2S`` events.
 
 3. Words
 ========
@@ -185,7 +197,8 @@ field is 0. Otherwise it is the transfer's prefix.
 ---------------------------
 
 A retransmit request asks the scheduler to fetch one gap of a stalled
-transfer again on another path, or reports that the transfer was aborted.
+transfer again on the next allowed path, or reports that the transfer was
+aborted.
 
 ===========  ================================================================
 Bits         Field
@@ -273,7 +286,8 @@ last. It uses only metadata-bank cycles that no event write needs. An entry
 that is not open, or is complete, is passed over.
 
 For an open entry whose activity bit is set, the scanner writes the
-timestamp ``now`` and a retry count of 0 and clears the bit. For one whose
+timestamp ``now`` and a retry count of 0, keeps the path index and the
+mask, and clears the bit. For one whose
 bit is clear and whose age ``(now - timestamp) mod 2^16`` is at least the
 ``TIMEOUT`` register, the entry is stalled. A ``TIMEOUT`` of 0 stalls
 nothing. Values above 65,520 ticks can miss a stall, because the age then
@@ -299,7 +313,9 @@ the last address, and the top measures the cycles between two such ends.
 A pending entry reads its record in a free record-bank cycle, forms its
 request and raises it to the egress. The path is the first one, searching
 upward from the entry's path index plus one and wrapping at 8, whose bit is
-set both in the transfer's path mask and in the ``PATH_MASK`` register. When
+set both in the transfer's path mask and in the ``PATH_MASK`` register.
+The search ends at the entry's own path index, so a transfer with a single
+allowed path is resent on it. When
 the request is granted, the request word leaves and the metadata word is
 written with timestamp ``now``, retry count plus one and the new path index,
 before the scanner reads that address again. Neither happens without the
@@ -349,7 +365,7 @@ One of those slots serves the scanner and the other a write-buffer drain.
 ------------------
 
 The egress grants the slices' requests round-robin, starting after the slice
-granted last, and never grants a slice in the cycle after its grant. Each
+granted last, and never grants a slice at the two edges after its grant. Each
 slice releases its pending entries oldest first. Requests of different
 slices leave in grant order. When ``rtx_ready`` is held low the egress
 buffer fills, grants stop, the pending lists fill, and the sweeps go on
@@ -358,11 +374,13 @@ without adding entries.
 6. Resets
 =========
 
-Each clock domain has its own reset synchronizer. Assertion reaches the
-domain's port gates at once, asynchronously, and reaches the domain's logic
-through two further flip-flops, so that every register of the domain is
-reset on the same edge. Release is synchronous. With ``scan_mode`` high both
-synchronizers are bypassed and hold their domain out of reset.
+Each clock domain has its own reset synchronizer, driven by the domain's
+own reset alone, and at power-up each domain is reset by its own reset.
+Assertion reaches the domain's port gates at once, asynchronously, and
+reaches the domain's logic through further flip-flops, so that every
+register of the domain is reset on the same edge. Release is synchronous.
+With ``scan_mode`` high both synchronizers are bypassed and hold their
+domain out of reset.
 
 ================  =========================================================
 Reset             Effect
@@ -370,13 +388,10 @@ Reset             Effect
 ``rst_n``         ``evt_ready``, ``sts_valid`` and ``rtx_valid`` fall at
                   once. Every transfer is closed, the pipeline, buffers and
                   pending lists are emptied, and the configuration and
-                  counter registers return to their reset values. The AXI
-                  slave is reset with the core: its ready and valid outputs
-                  fall at once, a response not yet taken is lost, and it
-                  accepts no request until the core logic has left reset.
-                  After release
-                  every slice writes zero to all four of its banks in 256
-                  cycles, and ``evt_ready`` rises once all slices are done.
+                  counter registers return to their reset values. After
+                  release every slice writes zero to all four of its banks
+                  in 256 cycles, and ``evt_ready`` rises once all slices
+                  are done. The AXI slave is not reset (see below).
 ``rst_axi_n``     ``axi_awready``, ``axi_wready``, ``axi_arready``,
                   ``axi_bvalid`` and ``axi_rvalid`` fall at once, and any
                   response not yet taken is lost. The configuration and
@@ -384,11 +399,30 @@ Reset             Effect
                   nor is the event traffic.
 ================  =========================================================
 
-Each reset must be held low for at least 4 cycles of its own clock. While
-either reset is applied, no port of that domain completes a handshake. A
-register write accepted before ``rst_n`` falls takes effect, and the reset
-then returns the register to its reset value. Its response is lost if it
-has not been taken.
+``rst_n`` must be held low for at least 6 ``clk`` cycles and ``rst_axi_n``
+for at least 4 ``clk_axi`` cycles. While either reset is applied, no port
+of that domain completes a handshake.
+
+``evt_ready`` rises after the EDGE_READY rising edge of ``clk`` that follows
+the release of ``rst_n``, so the first event can be accepted at the
+EDGE_FIRST. A release that meets the first edge can add one edge.
+
+Under ``rst_n`` alone the AXI slave keeps its state, and its outputs change
+only after rising edges of ``clk_axi``. A response already presented stays
+valid, with its data, until its handshake. Every request accepted before
+the reset is answered, a read with the register's value at its accepting
+edge and a write with its response code. A write accepted before the reset
+takes effect, and the reset then returns the register to its reset value.
+A write whose address and data are accepted on either side of the reset
+applies after it.
+
+No AXI request is accepted at a ``clk_axi`` edge at which the core logic is
+in reset, nor before it has left reset. Counted in rising edges of ``clk``
+from the assertion of ``rst_n``, the last ``clk_axi`` edge that can accept
+a request is the third or fourth, and the core registers are reset from the
+fifth. After a metastable first synchronizer stage each comes one edge
+later. Counted from the release of ``rst_n``, the first request can be
+accepted at the tenth or eleventh edge.
 
 7. Registers
 ============
@@ -421,7 +455,7 @@ Address    Name             Type  Reset           Function
 Address bits 1:0 are ignored. ``SWEEP_LAST`` and ``SWEEP_MAX`` hold 16
 bits and read 0 in bits 31:16. Unused bits read 0 and ignore writes. ``axi_wstrb`` selects the bytes
 written. A read or write of an address outside the map returns ``SLVERR``
-(``2'b10``) and changes nothing. A write to a read-only register is ignored
+(``2'b10``) with read data 0 and changes nothing. A write to a read-only register is ignored
 and returns ``OKAY``.
 
 With ``CTRL`` bit 0 low the scanners stop where they are, and the sweep
@@ -443,14 +477,16 @@ The outcomes where requests meet on one register are these.
 * A write is applied at the ``clk`` edge that follows its acceptance, and a
   read accepted at any later ``clk_axi`` edge returns the new value.
 * A counter read returns the count at the edge at which the read is
-  accepted, taken whole in one cycle, so no bit is torn.
+  accepted, that is, the words sampled at the ports before that edge. A
+  word sampled at that edge is counted by a later read. The count is taken
+  whole in one cycle, so no bit is torn.
 * A step adds one to a counter below ``0xFFFFFFFF``, for example
   ``0x0000FFFF`` to ``0x00010000``, ``0xFFFEFFFF`` to ``0xFFFF0000`` and
   ``0xFFFFFFFE`` to ``0xFFFFFFFF``. A step at ``0xFFFFFFFF`` is not counted,
   and the counter keeps that value.
 * A counter clear sets every word counter to zero at the edge at which it
-  applies, whether saturated or not. A step in the cycle of the clear is
-  lost from the count.
+  applies, whether saturated or not. The word sampled at the edge at which
+  the clear applies is lost from the count.
 * A configuration change applies to every slice within 4 ``clk`` cycles of
   the write. An entry already in a pending list keeps the path search it
   started with.
@@ -473,6 +509,11 @@ Bits         Field
 part in it. A read returns the bit as it is at the edge at which the read
 is accepted, like every other field (section 7.2), so it agrees with the
 five counters at that edge.
+
+Bit 0 is 0 from the assertion of ``rst_n`` until the slices have cleared
+their memories after its release. It rises at the same edge as
+``evt_ready`` after the clear. A read accepted at the first edge at which
+``evt_ready`` is high returns 1, and one accepted earlier returns 0.
 
 The bit has no state of its own and follows the counters. A saturated
 counter holds its value until a counter clear (``CTRL`` bit 1) or
@@ -507,4 +548,7 @@ and then closed, and a chunk accepted after a close returns ``NOT_OPEN``.
 
 An ID may be reopened only when no chunk of its previous use, original or
 resent, can still arrive. The engine keeps no generation count, so ensuring
-this is the job of the receive pipeline ahead of it.
+this is the job of the receive pipeline ahead of it. After the ``CLOSED``
+status of a transfer is sampled, a resend word of it can still be taken up
+to the fourth edge with ``rtx_ready`` high, counting from the status edge,
+and never later.

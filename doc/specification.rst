@@ -136,7 +136,11 @@ per cycle between them, each slice one every other cycle. At 900 MHz that is
 900 million events per second. The 1.6 Tb/s of the four ports in 256-byte
 chunks is 781 million chunks per second, so the spread load has 15% margin
 for opens and closes. A single transfer takes every cycle, because its events
-are all followers.
+are all followers. Scan slots (section 2.3) take cycles from this rate. At
+the spread load a slice's busy record bank has no free cycle, so while
+transfers on that bank stall their resends take slots, and the block then
+accepts fewer than one event per cycle (interface specification, section
+2.3). That case misses the rate.
 
 2.3 Scan slots
 --------------
@@ -547,6 +551,8 @@ saturated bank and failed path                 796        0.88 us  56%     bench
 mass stall, ``rtx_ready`` high                 1,024      1.14 us  43%     bench ``+test=stall``
 mass stall, ``rtx_ready`` toggling             1,064      1.18 us  41%     bench ``+test=stall``
 mass stall in slice 0 alone                    1,038      1.15 us  42%     bench ``+test=stall``
+stalls on the busy bank, spread load           896        1.00 us  50%     ``make rate-bankstall``
+stalls on the busy bank, hot transfer          1,015      1.13 us  44%     ``make rate-bankstall``
 =============================================  =========  =======  ======  ==============================
 
 The mass stall meets the limit. Its longest sweep exceeds the 1,024 cycles
@@ -572,7 +578,9 @@ previous use that is taken after the reopen would report the new transfer
 as aborted. An ID is therefore reopened only when no chunk of its previous
 use, original or resent, can still arrive, and no resend or abort word of it
 can still be taken. This is the receive pipeline's rule, as given in the
-interface specification, section 8, and the engine cannot check it. A close
+interface specification, section 8, with the last edge at which a resend
+word can be taken after the ``CLOSED`` status, and the engine cannot check
+it. A close
 answered ``NOT_OPEN`` means that an abort word is on its way, and the ID
 stays unusable until the scheduler has taken it.
 
@@ -1116,28 +1124,37 @@ against each grade's clock before the top's sign-off.
 6.1 Synchronizers
 -----------------
 
-Each clock domain has its own synchronizer (``rdv_reset_sync``), which
-drives the two signals below. The core domain's input is ``rst_n``. The AXI
-domain's input is ``rst_axi_n`` AND ``rst_n``, so a core reset also resets
-the AXI slave.
+Each clock domain has its own synchronizer (``rdv_reset_sync``), driven by
+the domain's own reset alone: ``rst_n`` for the core domain and
+``rst_axi_n`` for the AXI domain. At power-up each domain is therefore
+reset by its own reset, and both resets must be applied. The signals of
+each synchronizer are given below, with edges of the domain's clock counted
+from the assertion or release of its reset input.
 
-=================  ==========================================  ======================================  =============================================
-Signal             Assertion                                   Release                                 Used by
-=================  ==========================================  ======================================  =============================================
-``rst_gate_n``     at once, asynchronous                       two edges after the reset input rises   AND gate of every ready and valid port output
-``rst_logic_n``    at the second or third edge, synchronous    two edges after ``rst_gate_n``          synchronous reset of all other registers
-=================  ==========================================  ======================================  =============================================
+==================  =========================================  ======================================  ============================================
+Signal              Assertion                                  Release                                 Used by
+==================  =========================================  ======================================  ============================================
+``rst_gate_n``      at once, asynchronous                      at the second edge after the input      AND gate of every ready and valid port
+                                                               rises                                   output of the domain
+``rst_notice_n``    at the second or third edge, synchronous   at the fourth edge                      core only: the AXI slave's ready flops
+``rst_logic_n``     core: at the fourth or fifth edge. AXI:    core: at the sixth edge. AXI: at the    synchronous reset of all other registers
+                    at the second or third edge                fourth edge
+==================  =========================================  ======================================  ============================================
 
 ``rst_gate_n`` comes from two DFFASRHQNx1 stages with an asynchronous reset
-and their D chain tied to 1. ``rst_logic_n`` comes from two plain flops
-behind them, so it asserts and releases on edges of the domain's clock and
-every register of the domain is reset on the same edge. The logic reset is
-synchronous because no ASAP7 scan flop has an asynchronous reset. Driving
-synchronously reset flops from an asynchronously asserted signal would let
-an assertion near an edge reset some bits of a register one cycle before the
-others. A torn ``RETRY_LIMIT`` could then abort a live transfer. The core's
-``rst_logic_n`` is the slices' ``rst_n``. With ``scan_mode`` high, both
-outputs are forced to 1 behind the flops.
+and their D chain tied to 1. ``rst_notice_n`` comes from two plain flops
+behind them. In the AXI synchronizer ``rst_logic_n`` is that same signal.
+In the core synchronizer two more plain flops, the hold stages, follow, and
+``rst_logic_n`` is the second of them, so the core logic is reset two
+edges after ``rst_notice_n`` falls. That time lets the AXI slave close its
+readies first (section 6.2). Both edges of ``rst_logic_n`` are synchronous,
+so every register of the domain is reset on the same edge. The logic reset
+is synchronous because no ASAP7 scan flop has an asynchronous reset.
+Driving synchronously reset flops from an asynchronously asserted signal
+would let an assertion near an edge reset some bits of a register one cycle
+before the others. A torn ``RETRY_LIMIT`` could then abort a live transfer.
+The core's ``rst_logic_n`` is the slices' ``rst_n``. With ``scan_mode``
+high, every output is forced to 1 behind the flops.
 
 Every clock gate's enable is forced on while ``rst_logic_n`` is low, so that
 gated registers see the reset edges. Data registers that are qualified by a
@@ -1153,46 +1170,62 @@ Reset              Effect
 =================  =============================================================================
 ``rst_n``          ``evt_ready``, ``sts_valid`` and ``rtx_valid`` fall at once. The pipeline,
                    ingress and ``rtx_`` buffers, write buffers, pending lists, activity bits,
-                   configuration and counters are reset. The AXI slave is reset with the
-                   core. Its ready and valid outputs fall at once, and a response not yet
-                   taken is lost. After release every slice clears its banks (section 3.6),
-                   and ``evt_ready`` rises when all are done. The AXI ready outputs stay low
-                   until the core logic has left reset, through a core-domain flag read by
-                   the AXI slave.
+                   configuration and counters are reset. After release every slice clears its
+                   banks (section 3.6), and ``evt_ready`` rises when all are done. The AXI
+                   slave is not reset. Its outputs change only after ``clk_axi`` edges, a
+                   response already presented is held until its handshake, and every request
+                   accepted before the reset is answered. Its ready outputs close before the
+                   core logic is reset and open again only after it has left reset.
 ``rst_axi_n``      ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
                    ``axi_rvalid`` fall at once and the AXI slave is reset. The configuration and
                    counters are core-domain registers, so they are unchanged, and the event and
                    retransmit traffic goes on.
 =================  =============================================================================
 
-No ``clk`` path reaches an ``axi_`` output, because the AXI gate covers both
-resets. A write accepted before either reset asserts is handed to the core
-at the next ``clk`` edge, before any logic reset arrives, so it applies
-whole. Its response is lost if it has not been taken when the reset
-asserts. After ``rst_n`` the core's reset values then replace the written
-value.
+The AXI slave's ready flops load ``core_ready & rst_notice_n`` at each
+``clk_axi`` edge. ``core_ready`` is a core register that is 0 in reset and
+1 from the first edge after the core logic leaves it. With edges of ``clk``
+counted from the assertion of ``rst_n``, ``rst_notice_n`` falls at edge 2
+(3 after a metastable first stage), and the core registers take their
+reset one edge after ``rst_logic_n`` falls, at edge 5 (6). The readies
+close at the first ``clk_axi`` edge after ``rst_notice_n`` falls, edge 3 or
+4 (4 or 5), which is the last edge at which the slave can accept a request.
+That edge is always at least one ``clk`` edge before the core registers are
+reset. A read accepted there returns the value at that edge. A write
+accepted there is handed to the core at the next ``clk`` edge, and the
+reset then returns the register to its reset value. A write whose address
+and data are accepted on either side of the reset applies after it.
+
+With edges counted from the release of ``rst_n``, the core registers leave
+reset at edge 7, ``core_ready`` is 1 from then on, the readies open at the
+first ``clk_axi`` edge after edge 7, and the first request can be accepted
+at edge 10 or 11. Every ``axi_`` output is a ``clk_axi`` flop behind the
+AXI domain's gate, so it changes only after ``clk_axi`` edges and at the
+assertion of ``rst_axi_n``.
 
 6.3 Minimum length
 ------------------
 
-Each reset must be held low for at least 4 cycles of its own clock (4
-``clk`` cycles for ``rst_n`` and 4 ``clk_axi`` cycles, or 8 ``clk`` cycles,
-for ``rst_axi_n``). The length follows from the synchronizer.
+``rst_n`` must be held low for at least 6 ``clk`` cycles and ``rst_axi_n``
+for at least 4 ``clk_axi`` cycles, or 8 ``clk`` cycles. Both lengths follow
+from the synchronizers.
 
-The first plain flop can go metastable at the first edge after assertion,
-so ``rst_logic_n`` is low by the third edge, and every register takes its
-reset value at the fourth edge at the latest, clock-gated ones included.
-``rst_gate_n`` rises at the second edge after the reset input rises. For an
-input held ``L`` cycles it therefore rises no earlier than edge ``L + 2``
-after assertion. With ``L`` of 2 the gate opens at the same edge at which
-the last port flop is reset, and a shorter reset could reopen a gate on a
-flop that still holds its value from before the reset, for example
-``evt_ready``. The required 4 cycles leave two cycles of margin.
+The first plain flop can go metastable at the first edge after assertion.
+In the AXI synchronizer ``rst_logic_n`` is then low by the third edge, and
+every register takes its reset value at the fourth edge at the latest. In
+the core synchronizer the hold stages move both to the fifth and sixth
+edges. ``rst_gate_n`` rises at the second edge after the reset input rises,
+so for an input held ``L`` cycles it rises no earlier than edge ``L + 2``
+after assertion. With ``L`` of 2 for ``rst_axi_n``, or 4 for ``rst_n``, the
+gate opens at the same edge at which the last port flop is reset, and a
+shorter reset could reopen a gate on a flop that still holds its value from
+before the reset, for example ``evt_ready``. The required lengths leave
+two cycles of margin in each domain.
 
-A core reset of the minimum length holds the AXI synchronizer's input low
-for only 2 ``clk_axi`` cycles. That is the least length above, so the AXI
-slave has no margin in the worst phase of assertion. Its ready outputs are
-also held low by the core-domain flag until the core logic leaves reset.
+A ``rst_n`` of any length leaves the AXI slave's state as it is, so its
+length sets nothing on the AXI side. The readies are closed from at most
+the fifth ``clk`` edge after assertion until after the seventh after
+release.
 
 6.4 Ports in reset
 ------------------
@@ -1200,12 +1233,15 @@ also held low by the core-domain flag until the core logic leaves reset.
 No port accepts a transfer while the logic behind it is in reset. The port
 gate covers the time from assertion until the port flops are reset, and the
 reset flops themselves cover the time until the logic leaves reset and sets
-them. The two overlap for every reset of the minimum length.
+them. The two overlap for every reset of the minimum length. The AXI
+slave, which ``rst_n`` does not reset, closes its readies before the core
+logic is reset and keeps them closed until the core logic has left reset
+(section 6.2).
 
 The west port's buffer pushes on the ungated ready flop. An event taken
 internally after the gate has fallen was never accepted at the port, and the
-logic reset flushes it two edges later. ``evt_ready`` does not depend on
-``rst_axi_n``.
+logic reset flushes it four or five edges later. ``evt_ready`` does not
+depend on ``rst_axi_n``.
 
 6.5 Synchronizer placement and the reset net
 --------------------------------------------
@@ -1213,42 +1249,36 @@ logic reset flushes it two edges later. ``evt_ready`` does not depend on
 ``rst_n`` enters at the north-west corner, 1.9 um from the die's west edge,
 and ``rst_axi_n`` with the AXI pins at the north-east. The pins stay there
 at both grades. The placer sets each synchronizer by its loads, and the
-layout of run R26 has them as below.
+layout of run R38 has them as below.
 
 ===================  =====================================  ===================================================
 Synchronizer         Place                                  Why there
 ===================  =====================================  ===================================================
-``u_core_reset``     spine, beside the east strip,          ``rst_logic_n`` is every slice's ``rst_n`` pin,
-                     x = 446 to 449 um, y = 106.1 to        on the spine edges, and the strips' synchronous
-                     106.7 um
+``u_core_reset``     spine, x = 392 to 437 um, y = 106.4    ``rst_logic_n`` is every slice's ``rst_n`` pin,
+                     to 106.7 um                            on the spine edges, and the strips' synchronous
                                                             reset; ``rst_gate_n`` gates ``evt_ready`` in the
                                                             west strip and ``sts_valid`` and ``rtx_valid`` in
                                                             the east one
 ``u_axi_reset``      east strip, north-east corner,         beside the AXI slave and the AXI pins, which it
-                     x = 463 um, y = 191 to 200 um          resets; the AND of ``rst_axi_n`` and ``rst_n``
-                                                            stands beside it
+                     x = 463 to 464 um, y = 199 to 200 um   resets
 ===================  =====================================  ===================================================
 
-The core synchronizer's broadcast keeps +243.5 ps at 1.0 GHz to the
-farthest slice's ``rst_n`` pin (section 5.6), so it is not moved toward the
-reset pin: that would lengthen the broadcast, timed to the next edge, to
-shorten an input path that is only bounded by one period.
+The core synchronizer's broadcast keeps +305.8 ps at 1.0 GHz to the
+farthest slice's ``rst_n`` pin, and its ``rst_notice_n`` keeps +541.9 ps
+into the AXI slave's ready flops. It is not moved toward the reset pin:
+that would lengthen the broadcast, timed to the next edge, to shorten an
+input path that is only bounded by one period.
 
 The ``rst_n`` net is planned in the layout before any repair
-(``flow/reset_net.tcl``). Its trunk runs from the pin down the west strip
-to the spine's centre line (y = 101.5 um), along the spine to the core
-synchronizer, and a branch leaves the last trunk repeater through the east
-strip north to the AND gate of the AXI synchronizer. Repeaters are
-BUFx6f RVT buffers at equal steps of at most 112 um, the repeated stage of
-section 5.5, placed by query of the pin, the slices and the synchronizers:
-four on the 550 um trunk and two on the 235 um branch, held dont_touch so
-that repair leaves them. No repeater is SLVT, since the path is bounded by
-one period, 1,000 ps at 1.0 GHz, with over 500 ps to spare; repair sizes
-the AND gate ahead of the AXI synchronizer, which is SLVT in run R26. The
-router has no per-net layer range, so the layers are its own: the spine
-run lies mostly on M4 and M6, with some M2, and the strip runs on M7, and
-each repeated stage of about 110 um takes 67 to 79 ps, near section 5.5's
-79 ps.
+(``flow/reset_net.tcl``). It runs from the pin down the west strip to the
+spine's centre line (y = 101.5 um) and along the spine to the core
+synchronizer, its only load. Repeaters are BUFx6f RVT buffers at equal
+steps of at most 112 um, the repeated stage of section 5.5, placed by query
+of the pin, the slices and the synchronizer: four on the 498 um net, held
+dont_touch so that repair leaves them. No repeater is SLVT, since the path
+is bounded by one period, 1,000 ps at 1.0 GHz, and arrives at 305.4 ps at
+SS in run R38. The router has no per-net layer range, so the layers are its
+own.
 
 ==========================  ==================================  =====================
 Layout                      ``rst_n`` to the farthest flop      At SS
@@ -1257,8 +1287,11 @@ release 1.0                 30 repair buffers, most of them     626 ps
                             SLVT
 grade netlist, unplanned    17 repair buffers, 16 of them       526 ps
                             SLVT
-grade netlist, planned      6 planned BUFx6f RVT repeaters      446 ps
-(run R26)
+grade netlist, planned      6 planned BUFx6f RVT repeaters,     446 ps
+(run R26)                   trunk and branch to the AXI
+                            synchronizer
+core synchronizer alone     4 planned BUFx6f RVT repeaters      305 ps
+(run R38)
 ==========================  ==================================  =====================
 
 The bound is a ``set_max_delay`` of one ``clk`` period from the port,
