@@ -177,6 +177,8 @@ module rdv_tb;
 
   // totals after every edge, for counter reads
   int          tot_hist[5][256];
+  int          tot_before_reset[5];
+  int          core_fall_edge;
 
   // rate measurement window
   bit          meas_on;
@@ -231,9 +233,15 @@ module rdv_tb;
 
   bit          core_in_reset;
   int          core_release_edge;
-  bit          rst_n_at[8];
   bit          axi_in_reset;
   int          evt_ready_rise;
+  int          ready_edge_min;
+  int          ready_edge_max;
+
+  // clk edges of the last rst_n assertion (c1 onward) and release (r1 onward)
+  int          edge_count_cyc;
+  int          core_low_edge;
+  int          core_high_edge;
 
   // ==========================================================================
   // Falling edge: drive the clk-domain inputs
@@ -299,11 +307,11 @@ module rdv_tb;
     n_abort = 0;
     for (int i = 0; i < 16; i++)
       n_code[i] = 0;
+    // The history before c1 stays, for reads taken just before the reset.
     for (int k = 0; k < 5; k++)
-      for (int i = 0; i < 256; i++)
-        tot_hist[k][i] = 0;
+      tot_before_reset[k] = tot_hist[k][(cyc + 255) % 256];
+    core_fall_edge = cyc;
     gen_reset();
-    regs_core_reset();
   endfunction
 
   // the distributor rule: one edge later when the slice took another ID at the edge before
@@ -317,18 +325,35 @@ module rdv_tb;
     return pred;
   endfunction
 
-  // rst_n as sampled at each clk edge, for the clk_axi monitor
-  always @(posedge clk)
-    rst_n_at[cyc % 8] = (rst_n === 1'b1);
+  // Reset edge count
+  // Called at rising clk edges by every monitor that needs it, so it counts
+  // once per edge whatever order the monitors run in. The bench never
+  // changes rst_n on a rising clk edge.
+  function automatic void count_reset_edges();
+    if (edge_count_cyc == cyc)
+      return;
+    edge_count_cyc = cyc;
+    if (rst_n !== 1'b1) begin
+      core_low_edge++;
+      core_high_edge = 0;
+    end else begin
+      if (core_low_edge > 0)
+        core_high_edge = 1;
+      else if (core_high_edge > 0 && core_high_edge < 100000)
+        core_high_edge++;
+      core_low_edge = 0;
+    end
+  endfunction
 
-  // rst_n low now or at one of the given number of clk edges before
-  function automatic bit core_low_recent(int edges);
-    if (rst_n !== 1'b1)
-      return 1;
-    for (int i = 1; i <= edges; i++)
-      if (cyc - i >= 0 && !rst_n_at[(cyc - i) % 8])
-        return 1;
-    return 0;
+  // edges c5 to r9, at which no AXI request may be taken
+  function automatic bit axi_closed_edge();
+    return core_low_edge >= 5 || (core_high_edge >= 1 && core_high_edge <= 9);
+  endfunction
+
+  function automatic string reset_edge_name();
+    if (core_low_edge > 0)
+      return $sformatf("c%0d", core_low_edge);
+    return $sformatf("r%0d", core_high_edge);
   endfunction
 
   always @(posedge clk) begin : port_monitor
@@ -342,6 +367,7 @@ module rdv_tb;
     int        start;
     bit [39:0] word;
 
+    count_reset_edges();
     if (rst_n !== 1'b1) begin
       if (judging && (evt_ready !== 1'b0 || sts_valid !== 1'b0 || rtx_valid !== 1'b0))
         fail($sformatf("port active while rst_n is low: evt_ready %b sts_valid %b rtx_valid %b",
@@ -367,6 +393,10 @@ module rdv_tb;
                          evt_ready, sts_valid, rtx_valid));
         if (evt_ready === 1'b1 && evt_ready_rise < 0) begin
           evt_ready_rise = cyc;
+          if (core_high_edge < ready_edge_min)
+            ready_edge_min = core_high_edge;
+          if (core_high_edge > ready_edge_max)
+            ready_edge_max = core_high_edge;
           if (cyc - core_release_edge < 256)
             fail($sformatf("evt_ready rose %0d cycles after rst_n was released, before the banks can be cleared",
                            cyc - core_release_edge));
@@ -556,24 +586,50 @@ module rdv_tb;
   // Outputs change only at rising clock edges
   // --------------------------------------------------------------------------
 
-  function automatic logic [115:0] output_bits();
-    return {evt_ready, sts_valid, sts_data, rtx_valid, rtx_data, axi_awready, axi_wready, axi_bvalid,
-            axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
+  function automatic logic [74:0] core_output_bits();
+    return {evt_ready, sts_valid, sts_data, rtx_valid, rtx_data};
   endfunction
 
-  // inputs change at the falling edge, so a path from an input shows between the samples
+  function automatic logic [40:0] axi_output_bits();
+    return {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
+  endfunction
+
+  // Inputs change at the falling edge, so a path from an input shows between
+  // the samples. The AXI outputs are judged under rst_n too, because only
+  // rst_axi_n may move them between clk_axi edges.
   always @(posedge clk) begin : output_hold
-    logic [115:0] early;
-    logic [115:0] late;
-    bit quiet;
+    logic [74:0] core_early;
+    logic [74:0] core_late;
+    logic [40:0] axi_early;
+    logic [40:0] axi_late;
+    bit core_quiet;
+    bit axi_quiet;
     #(high_ns * 0.5 * 1ns);
-    early = output_bits();
-    quiet = (rst_n === 1'b1) && (rst_axi_n === 1'b1);
+    core_early = core_output_bits();
+    axi_early = axi_output_bits();
+    core_quiet = (rst_n === 1'b1) && (rst_axi_n === 1'b1);
+    axi_quiet = (rst_axi_n === 1'b1);
     @(negedge clk);
     #(low_ns * 0.5 * 1ns);
-    late = output_bits();
-    if (judging && quiet && rst_n === 1'b1 && rst_axi_n === 1'b1 && late !== early)
-      fail($sformatf("outputs changed between clock edges: %h to %h", early, late));
+    core_late = core_output_bits();
+    axi_late = axi_output_bits();
+    if (judging && core_quiet && rst_n === 1'b1 && rst_axi_n === 1'b1 && core_late !== core_early)
+      fail($sformatf("outputs changed between clock edges: %h to %h", core_early, core_late));
+    if (judging && axi_quiet && rst_axi_n === 1'b1 && axi_late !== axi_early)
+      fail($sformatf("AXI outputs changed between clock edges, rst_n %b: %h to %h", rst_n, axi_early, axi_late));
+  end
+
+  // AXI outputs move only at rising clk_axi edges
+  realtime axi_edge_time;
+
+  always @(posedge clk_axi)
+    axi_edge_time = $realtime;
+
+  always @(axi_awready or axi_wready or axi_bvalid or axi_bresp or axi_arready or axi_rvalid or axi_rdata
+           or axi_rresp) begin
+    if (judging && rst_axi_n === 1'b1 && $realtime != axi_edge_time)
+      fail($sformatf("AXI output changed at %0t, between clk_axi edges, rst_n %b: awready %b wready %b bvalid %b arready %b rvalid %b",
+                     $realtime, rst_n, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
   end
 
   // ==========================================================================
@@ -619,6 +675,7 @@ module rdv_tb;
   bit [11:0]   mr_addr;
   bit [31:0]   mr_expect;
   bit          mr_check;
+  bit          mr_core_low;
   bit          prev_bvalid;
   bit          prev_bready;
   bit [1:0]    prev_bresp;
@@ -681,7 +738,9 @@ module rdv_tb;
     return int'(r);
   endfunction
 
-  function automatic void apply_write(int at, bit [11:0] a, bit [31:0] d, bit [3:0] s);
+  // A write taken after rst_n fell still lands, but the core registers are reset behind it, and
+  // the model was reset at c1, so only the mirror takes it.
+  function automatic void apply_write(int at, bit [11:0] a, bit [31:0] d, bit [3:0] s, bit to_model);
     int v;
     case (a)
       REG_CTRL: begin
@@ -701,21 +760,24 @@ module rdv_tb;
         p_timeout = m_timeout;
         m_timeout = v & 16'hFFFF;
         w_edge_timeout = at;
-        model.set_timeout(at, m_timeout);
+        if (to_model)
+          model.set_timeout(at, m_timeout);
       end
       REG_PATH_MASK: begin
         v = strobed(m_pmask, d, s);
         p_pmask = m_pmask;
         m_pmask = v & 8'hFF;
         w_edge_pmask = at;
-        model.set_path_mask(at, m_pmask);
+        if (to_model)
+          model.set_path_mask(at, m_pmask);
       end
       REG_RETRY_LIMIT: begin
         v = strobed(m_limit, d, s);
         p_limit = m_limit;
         m_limit = v & 7;
         w_edge_limit = at;
-        model.set_retry_limit(at, m_limit);
+        if (to_model)
+          model.set_retry_limit(at, m_limit);
       end
       default: ;
     endcase
@@ -739,6 +801,7 @@ module rdv_tb;
     int lo;
     int hi;
 
+    count_reset_edges();
     if (rst_axi_n !== 1'b1) begin
       if (judging && ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'd0))
         fail($sformatf("AXI port active while rst_axi_n is low: awready %b wready %b arready %b bvalid %b rvalid %b",
@@ -758,29 +821,13 @@ module rdv_tb;
         fail($sformatf("unknown AXI control output: awready %b wready %b arready %b bvalid %b rvalid %b",
                        axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
 
-      // The slave is reset with the core, and its logic leaves reset two clk edges after rst_n
-      // rises at the earliest, so no request is taken until then.
-      if (rst_n !== 1'b1 && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1))
-        fail($sformatf("AXI response valid while rst_n is low: bvalid %b rvalid %b", axi_bvalid, axi_rvalid));
-      if (core_low_recent(2) && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)) begin
-        if (rst_n !== 1'b1)
-          fail($sformatf("AXI request ready while rst_n is low: awready %b wready %b arready %b",
-                         axi_awready, axi_wready, axi_arready));
-        else
-          fail($sformatf("AXI request ready before the core logic left reset: awready %b wready %b arready %b",
-                         axi_awready, axi_wready, axi_arready));
-      end
-      if (core_low_recent(1)) begin
-        if (verbose && (mw_aw || mw_w || mr_on))
-          $display("note: cycle %0d rst_n drops the AXI requests in flight", cyc);
-        mw_aw = 0;
-        mw_w = 0;
-        mw_done = 0;
-        mr_on = 0;
-        prev_bvalid = 0;
-        prev_rvalid = 0;
+      // Under rst_n the slave keeps its state and answers what it took. The readies are closed
+      // from c5 to r9, while the core registers are reset, and the mirror follows that reset.
+      if (axi_closed_edge() && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1))
+        fail($sformatf("AXI request ready at clk edge %s of rst_n: awready %b wready %b arready %b",
+                       reset_edge_name(), axi_awready, axi_wready, axi_arready));
+      if (axi_closed_edge())
         regs_core_reset();
-      end
 
       aw_hs = axi_awvalid && axi_awready === 1'b1;
       w_hs = axi_wvalid && axi_wready === 1'b1;
@@ -839,8 +886,8 @@ module rdv_tb;
       if (mw_aw && mw_w && !mw_done && (aw_hs || w_hs)) begin
         mw_done = 1;
         mw_resp_exp = in_map(mw_addr) ? 2'b00 : 2'b10;
-        if (in_map(mw_addr) && rst_n === 1'b1)
-          apply_write(cyc, mw_addr, mw_data, mw_strb);
+        if (in_map(mw_addr))
+          apply_write(cyc, mw_addr, mw_data, mw_strb, core_low_edge == 0);
       end
 
       // read data
@@ -852,7 +899,16 @@ module rdv_tb;
           if (mr_check && axi_rdata !== mr_expect)
             fail($sformatf("read of %03h accepted at %0d returned %08h, expected %08h",
                            mr_addr, mr_edge, axi_rdata, mr_expect));
-          if (k >= 0) begin
+          // The counters still count behind the closed event ports until c5, so a read taken
+          // at c1 to c4 has only its lower bound.
+          if (k >= 0 && mr_core_low) begin
+            lo = tot_before_reset[k] - clear_base_hi[k];
+            if (mr_edge < clear_edge || mr_edge - clear_edge <= 4)
+              lo = 0;
+            if (int'(axi_rdata) < lo)
+              fail($sformatf("counter %03h read at %0d, rst_n low, returned %0d, expected at least %0d",
+                             mr_addr, mr_edge, axi_rdata, lo));
+          end else if (k >= 0) begin
             if (mr_edge - clear_edge <= 4 && mr_edge - clear_edge >= -2) begin
               lo = 0;
               hi = tot_at(k, mr_edge + 1) - old_base[k];
@@ -863,6 +919,8 @@ module rdv_tb;
               lo = tot_at(k, mr_edge - 1) - clear_base_hi[k];
               hi = tot_at(k, mr_edge + 1) - clear_base_lo[k];
             end
+            if (mr_edge + 1 == core_fall_edge)
+              hi = tot_before_reset[k] - ((mr_edge < clear_edge) ? old_base[k] : clear_base_lo[k]);
             if (lo < 0)
               lo = 0;
             if (int'(axi_rdata) < lo || int'(axi_rdata) > hi)
@@ -894,6 +952,7 @@ module rdv_tb;
           fail("second read address accepted while a read is outstanding");
         mr_on = 1;
         mr_edge = cyc;
+        mr_core_low = (core_low_edge > 0);
         mr_addr = {axi_araddr[11:2], 2'b00};
         mr_check = 1;
         case (mr_addr)
@@ -946,7 +1005,7 @@ module rdv_tb;
     after = 0;
     axi_drive_point();
     while (!b_done) begin
-      if (rst_axi_n !== 1'b1 || rst_n !== 1'b1) begin
+      if (rst_axi_n !== 1'b1) begin
         lost = 1;
         break;
       end
@@ -957,7 +1016,7 @@ module rdv_tb;
       axi_wstrb = strb;
       axi_bready = aw_done && w_done && after >= b_wait;
       @(posedge clk_axi);
-      if (rst_axi_n !== 1'b1 || rst_n !== 1'b1) begin
+      if (rst_axi_n !== 1'b1) begin
         lost = 1;
         break;
       end
@@ -1002,7 +1061,7 @@ module rdv_tb;
     after = 0;
     axi_drive_point();
     while (!r_done) begin
-      if (rst_axi_n !== 1'b1 || rst_n !== 1'b1) begin
+      if (rst_axi_n !== 1'b1) begin
         lost = 1;
         break;
       end
@@ -1010,7 +1069,7 @@ module rdv_tb;
       axi_araddr = addr;
       axi_rready = ar_done && after >= r_wait;
       @(posedge clk_axi);
-      if (rst_axi_n !== 1'b1 || rst_n !== 1'b1) begin
+      if (rst_axi_n !== 1'b1) begin
         lost = 1;
         break;
       end
@@ -1693,18 +1752,20 @@ module rdv_tb;
           rst_axi_n = 1'b1;
         end else if (kind == 1) begin
           rst_n = 1'b0;
-          repeat (4) @(negedge clk);
+          repeat (6) @(negedge clk);
           rst_n = 1'b1;
         end else begin
           rst_n = 1'b0;
           rst_axi_n = 1'b0;
-          repeat (4) @(negedge clk);
+          repeat (6) @(negedge clk);
           rst_n = 1'b1;
-          repeat (4) @(negedge clk);
+          repeat (2) @(negedge clk);
           rst_axi_n = 1'b1;
         end
       end
     join
+    if (kind == 1 && (lost || resp !== 2'b00))
+      fail($sformatf("%s across rst_n at offset %0d: lost %b, response %b", write ? "write" : "read", offset, lost, resp));
 
     // an access in the first cycle after the reset
     reg_read(REG_TIMEOUT, d);
@@ -1712,12 +1773,195 @@ module rdv_tb;
       wait_ready();
   endtask
 
+  // --------------------------------------------------------------------------
+  // rst_n alone across held transfers
+  // --------------------------------------------------------------------------
+
+  // rst_n low for 24 to 44 quarter points, 6 to 11 clk cycles
+  int          held_lengths[5] = '{24, 25, 26, 31, 44};
+  int          held_rounds;
+  int          first_take_min;
+  int          first_take_max;
+  bit          held_reset_done;
+
+  // From a rising clk edge, wait to one of four points of each clk cycle:
+  // just after the rising edge, mid high, on the falling edge, or just
+  // before the next rising edge. A change exactly on a rising edge would
+  // race the flops in the simulator, so 1 ps stands in for it on either side.
+  task automatic quarter_point(int quarters);
+    repeat (quarters / 4) @(posedge clk);
+    case (quarters % 4)
+      0: #1ps;
+      1: #(high_ns * 0.5 * 1ns);
+      2: @(negedge clk);
+      3: begin
+        @(negedge clk);
+        #(low_ns * 1ns - 1ps);
+      end
+    endcase
+  endtask
+
+  // started at a rising clk_axi edge
+  task automatic held_reset(int fall, int length);
+    fork
+      begin
+        quarter_point(fall);
+        rst_n = 1'b0;
+      end
+      begin
+        quarter_point(fall + length);
+        rst_n = 1'b1;
+      end
+    join
+    held_reset_done = 1;
+  endtask
+
+  // A read of TIMEOUT and a write of PATH_MASK are answered and held, with
+  // a second read and a write of RETRY_LIMIT offered behind them. rst_n then
+  // falls fall quarters after the next clk_axi edge, and the first responses
+  // are taken take clk_axi edges after it. Split 1 offers the second write's
+  // data and split 2 its address only after the reset.
+  task automatic held_transfers(int fall, int length, int take, int split, bit [15:0] value);
+    int        edge_index;
+    int        n;
+    int        ar_count;
+    int        r_count;
+    int        aw_count;
+    int        w_count;
+    int        b_count;
+    int        late;
+    bit        seen_low;
+    bit        after;
+    bit        first_after;
+    bit        read_after;
+    bit        address_after;
+    bit        data_after;
+    bit        write_after;
+    bit [31:0] r_data[2];
+    bit [1:0]  r_resp[2];
+    bit [1:0]  b_resp[2];
+
+    reg_write(REG_TIMEOUT, value);
+    held_reset_done = 0;
+    edge_index = -1;
+    n = 0;
+    ar_count = 0;
+    r_count = 0;
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    late = length / 8 + 8;
+    seen_low = 0;
+    first_after = 0;
+    read_after = 0;
+    address_after = 0;
+    data_after = 0;
+    r_data = '{0, 0};
+    r_resp = '{3, 3};
+    b_resp = '{3, 3};
+
+    axi_drive_point();
+    while (!(r_count == 2 && b_count == 2 && held_reset_done) && n < 200) begin
+
+      // requests and response readies for the coming edge
+      axi_arvalid = ar_count < 2;
+      axi_araddr = REG_TIMEOUT;
+      axi_rready = (r_count == 0 && edge_index >= take) || (r_count == 1 && ar_count == 2);
+      axi_awvalid = aw_count == 0 || (aw_count == 1 && (split != 2 || edge_index >= late));
+      axi_awaddr = (aw_count == 0) ? REG_PATH_MASK : REG_RETRY_LIMIT;
+      axi_wvalid = w_count == 0 || (w_count == 1 && (split != 1 || edge_index >= late));
+      axi_wdata = (w_count == 0) ? 32'h5A : 32'h5;
+      axi_wstrb = 4'hF;
+      axi_bready = (b_count == 0 && edge_index >= take) || (b_count == 1 && aw_count == 2 && w_count == 2);
+      @(posedge clk_axi);
+      count_reset_edges();
+      if (edge_index >= 0 && core_low_edge > 0)
+        seen_low = 1;
+      after = seen_low && core_low_edge == 0;
+
+      // handshakes
+      if (after && !first_after && axi_arvalid && axi_arready === 1'b1) begin
+        first_after = 1;
+        if (core_high_edge < first_take_min)
+          first_take_min = core_high_edge;
+        if (core_high_edge > first_take_max)
+          first_take_max = core_high_edge;
+      end
+      if (axi_arvalid && axi_arready === 1'b1) begin
+        if (ar_count == 1)
+          read_after = after;
+        ar_count++;
+      end
+      if (axi_awvalid && axi_awready === 1'b1) begin
+        if (aw_count == 1)
+          address_after = after;
+        aw_count++;
+      end
+      if (axi_wvalid && axi_wready === 1'b1) begin
+        if (w_count == 1)
+          data_after = after;
+        w_count++;
+      end
+      if (axi_rready && axi_rvalid === 1'b1) begin
+        r_data[r_count] = axi_rdata;
+        r_resp[r_count] = axi_rresp;
+        r_count++;
+      end
+      if (axi_bready && axi_bvalid === 1'b1) begin
+        b_resp[b_count] = axi_bresp;
+        b_count++;
+      end
+
+      // rst_n starts once both first responses wait
+      if (edge_index >= 0)
+        edge_index++;
+      else if (r_count == 0 && b_count == 0 && axi_rvalid === 1'b1 && axi_bvalid === 1'b1) begin
+        edge_index = 0;
+        fork
+          held_reset(fall, length);
+        join_none
+      end
+      n++;
+      axi_drive_point();
+    end
+    axi_arvalid = 0;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_rready = 0;
+    axi_bready = 0;
+    wait (held_reset_done);
+    held_rounds++;
+    write_after = address_after || data_after;
+
+    // the held responses, the requests behind them and the registers after
+    if (r_count < 2 || b_count < 2)
+      fail($sformatf("rst_n at quarter %0d for %0d quarters: %0d of 2 reads and %0d of 2 writes answered",
+                     fall, length, r_count, b_count));
+    if (r_data[0] !== {16'd0, value} || r_resp[0] !== 2'b00)
+      fail($sformatf("read held across rst_n at quarter %0d returned %08h %b, expected %08h",
+                     fall, r_data[0], r_resp[0], value));
+    if (r_count == 2 && (r_data[1] !== (read_after ? 32'h10 : {16'd0, value}) || r_resp[1] !== 2'b00))
+      fail($sformatf("read offered through rst_n at quarter %0d, taken %s the reset, returned %08h %b",
+                     fall, read_after ? "after" : "before", r_data[1], r_resp[1]));
+    if (b_resp[0] !== 2'b00 || (b_count == 2 && b_resp[1] !== 2'b00))
+      fail($sformatf("writes across rst_n at quarter %0d answered %b and %b", fall, b_resp[0], b_resp[1]));
+    check_reg(REG_PATH_MASK, 32'hFF, "write held across rst_n");
+    check_reg(REG_RETRY_LIMIT, write_after ? 32'h5 : 32'h3, write_after ? "write completed after rst_n" : "write completed before rst_n");
+    if (verbose)
+      $display("note: rst_n at quarter %0d for %0d, take %0d, split %0d: read %s, address %s, data %s the reset",
+               fall, length, take, split, read_after ? "after" : "before", address_after ? "after" : "before",
+               data_after ? "after" : "before");
+  endtask
+
   task automatic test_reset();
     bit [31:0] d;
     bit [1:0] resp;
     bit lost;
     int q;
-    stop_cycle = 60000;
+    stop_cycle = 80000;
+    held_rounds = 0;
+    first_take_min = 100000;
+    first_take_max = 0;
 
     // minimum-length resets together from the start state, with an access right after each
     rst_n = 1'b1;
@@ -1730,7 +1974,7 @@ module rdv_tb;
     q = make_id(2, 0, 40);
     fork
       begin
-        repeat (4) @(negedge clk);
+        repeat (6) @(negedge clk);
         rst_n = 1'b1;
         offer(open_word(q, 50, 8'h11, junk()));
       end
@@ -1762,9 +2006,11 @@ module rdv_tb;
       begin
         wait_cycles(rng.below(3));
         axi_read(REG_PATH_MASK, d, resp, lost);
+        if (lost)
+          fail("read of PATH_MASK lost to rst_n");
       end
       begin
-        reset_core(4);
+        reset_core(6);
       end
     join
     gen_mode = GEN_OFF;
@@ -1778,29 +2024,42 @@ module rdv_tb;
     read_counters();
     wait_quiet();
 
-    // rst_n alone with responses waiting
+    // rst_n alone with responses waiting, held until taken after the release
     reg_write(REG_RETRY_LIMIT, 32'h6);
     fork
       axi_read(REG_RETRY_LIMIT, d, resp, lost, 0, 12);
       begin
         wait_cycles(8);
-        reset_core(4);
+        reset_core(6);
       end
     join
-    if (!lost)
-      fail("read response survived rst_n");
+    if (lost || resp !== 2'b00 || d !== 32'h6)
+      fail($sformatf("read response across rst_n: lost %b, response %b, data %08h, expected 00000006", lost, resp, d));
     check_reg(REG_RETRY_LIMIT, 32'h3, "after rst_n");
     fork
       axi_write(REG_TIMEOUT, 32'h2, 4'hF, resp, lost, 0, 0, 12);
       begin
         wait_cycles(8);
-        reset_core(4);
+        reset_core(6);
       end
     join
-    if (!lost)
-      fail("write response survived rst_n");
+    if (lost || resp !== 2'b00)
+      fail($sformatf("write response across rst_n: lost %b, response %b", lost, resp));
     check_reg(REG_TIMEOUT, 32'h10, "write accepted before rst_n");
     wait_ready();
+
+    // rst_n alone at every phase and at several lengths from the minimum, the
+    // held responses taken around the fall in the first pass and later in the second
+    for (int pass = 0; pass < 2; pass++)
+      for (int length = 0; length < 5; length++)
+        for (int fall = 0; fall < 8; fall++) begin
+          held_transfers(fall, held_lengths[length],
+                         (pass == 0) ? (fall + length) % 3 : 3 + (5 * fall + 3 * length) % 9,
+                         (fall + 2 * length + pass) % 3, 16'h0200 + 16'(64 * pass + 8 * length + fall));
+          wait_ready();
+        end
+    $display("note: %0d rst_n pulses across held transfers, first read taken after it at r%0d to r%0d",
+             held_rounds, first_take_min, first_take_max);
 
     // rst_axi_n alone in mid-traffic, with responses waiting
     set_config(1, 8'h3F, 4);
@@ -1885,7 +2144,7 @@ module rdv_tb;
     bit [11:0] bad[6];
     bit [11:0] ro[9];
     stop_cycle = 60000;
-    init_run(4, 4);
+    init_run(6, 4);
 
     // reset values
     check_reg(REG_ID, ID_VALUE, "reset");
@@ -3616,7 +3875,7 @@ module rdv_tb;
   task automatic test_xcheck();
     bit [31:0] d;
     stop_cycle = 5000;
-    start_resets(4, 4);
+    start_resets(6, 4);
     wait_ready();
     for (int i = 0; i < 16; i++) begin
       offer(open_word(i, 8, 8'hFF, junk()));
@@ -3684,8 +3943,14 @@ module rdv_tb;
     prev_rvalid = 0;
     axi_reads_checked = 0;
     h_held_cnt = 0;
+    edge_count_cyc = -1;
+    core_low_edge = 0;
+    core_high_edge = 100000;
+    ready_edge_min = 100000;
+    ready_edge_max = 0;
     clear_word_counts();
     core_reset_seen();
+    regs_core_reset();
 
     rst_n = 1'b1;
     rst_axi_n = 1'b1;
@@ -3727,6 +3992,8 @@ module rdv_tb;
     if (model.owed_count() != 0)
       drain_words(4000);
     $display("FIGURE cycles %0d", cyc);
+    if (ready_edge_max > 0)
+      $display("note: evt_ready first high at clk edge r%0d to r%0d after rst_n rose", ready_edge_min, ready_edge_max);
     $display("note: %0d events, %0d status words, %0d resends, %0d aborts, %0d AXI reads checked",
              n_accept, n_status, n_resend, n_abort, axi_reads_checked);
     if (total_errors() != 0)
