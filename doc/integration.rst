@@ -406,8 +406,8 @@ clocks with the 2,500 ps budgets of section 6.1, and the path from
 check.
 
 After ``rst_n`` is released, every slice clears its memories in 256 ``clk``
-cycles. ``evt_ready`` rises after the EDGE_READY rising edge of ``clk`` that
-follows the release, so the first event can be accepted at the EDGE_FIRST.
+cycles. ``evt_ready`` rises after the 264th rising edge of ``clk`` that
+follows the release, so the first event can be accepted at the 265th.
 A release that meets the first edge can add one edge. ``STATUS`` bit 0
 rises at the same edge as ``evt_ready``. A read accepted at the first edge
 at which ``evt_ready`` is high returns 1, and one accepted earlier returns

@@ -403,9 +403,9 @@ Reset             Effect
 for at least 4 ``clk_axi`` cycles. While either reset is applied, no port
 of that domain completes a handshake.
 
-``evt_ready`` rises after the EDGE_READY rising edge of ``clk`` that follows
+``evt_ready`` rises after the 264th rising edge of ``clk`` that follows
 the release of ``rst_n``, so the first event can be accepted at the
-EDGE_FIRST. A release that meets the first edge can add one edge.
+265th. A release that meets the first edge can add one edge.
 
 Under ``rst_n`` alone the AXI slave keeps its state, and its outputs change
 only after rising edges of ``clk_axi``. A response already presented stays
