@@ -1611,6 +1611,11 @@ Point  Subject and what would settle it                                        S
 3      The forward from buffer entry 0 is neither reached nor excluded on      4.7
        the fixed scanner. Settled by a slice run that reaches it, or by a
        proof on a tighter cut.
+4      One event per cycle at the spread load while transfers stall on the     2.2
+       busy record bank. Each resend then takes a scan slot of two cycles
+       from the whole block. Settled by a free bank cycle for every resend,
+       from a second bank port or a write buffer that merges the writes of
+       one transfer, which changes the slice's architecture.
 =====  ======================================================================  ========
 
 15. Saturating counters
