@@ -642,12 +642,19 @@ README.
 10. Open items
 ==============
 
-Nothing fails in the sign-off of either level at either grade (run R36
-for release 1.5). The items below are known and left as they are.
+Nothing fails in the sign-off of either level at either grade (run R38
+for release 1.6). The items below are known and left as they are.
 
 ==============================  ==================================================================
 Item                            State
 ==============================  ==================================================================
+Event rate with stalls          At the spread load, while transfers stall on the busy record bank
+                                of the slices that take the traffic, each resend takes two cycles
+                                from the whole block. With 248 such transfers in each of two
+                                slices the block accepted 850 events per 1,000 cycles while the
+                                resends lasted and 882.4 over 20,000 cycles (run R38), under the
+                                868 that 1.6 Tb/s of 256-byte chunks needs at 900 MHz. The
+                                receive pipeline must allow for ``evt_ready`` low in such phases.
 SRAM layout                     The kit ships no fakeram layout, so both GDS files hold the 32
                                 SRAMs as LEF abstracts. The memory layout must be added at chip
                                 level, and the DRC and LVS of the block cover the SRAMs only as
@@ -865,6 +872,57 @@ clk_axi against clk, SS / FF           +1.8 / +0.4 ps               same
 14.3 Earlier releases
 ---------------------
 
+The commits of release 1.5 and of every earlier release are given in
+section 15.3.
+
+15. Release 1.6
+===============
+
+Release 1.6 is release 1.5's slice with a new top layout, a drop-in for
+releases 1.0 to 1.5 at both grades. A core reset alone no longer resets
+the AXI slave. The ports, the pin shapes, their edges and order, the
+outline, the bumps and the top's port budgets are those of release 1.0,
+which the frozen check of each sign-off configuration confirms against
+release 1.0's layout.
+
+15.1 Software
+-------------
+
+The AXI port survives ``rst_n`` alone. A read or write response that is
+waiting when ``rst_n`` asserts stays valid until it is taken, every request
+accepted before the reset is answered, and a request offered through the
+reset is accepted once the core logic has left it (interface
+specification, section 6). Registers return to their reset values as
+before, so a driver must still write its configuration again after a core
+reset. Nothing else changes, and the revision rule of section 13.1 holds
+for release 1.6 as well.
+
+15.2 Integration
+----------------
+
+``rst_n`` must be held low for at least 6 ``clk`` cycles, and each domain
+must be reset by its own reset at power-up, since neither reset reaches
+the other domain (section 5). ``evt_ready`` rises after the 264th ``clk``
+edge after the release of ``rst_n``. The slice views are release 1.5's,
+byte for byte. The top's views are new, and the top is signed off again as
+``rdv_top`` and ``rdv_top_1ghz``. The main figures of release 1.6 are
+given below, from run R38. The README holds the full table of targets and
+results.
+
+=====================================  ===========================  ===========================
+Item                                   900 MHz                      1.0 GHz
+=====================================  ===========================  ===========================
+slice setup SS / hold FF               +65.7 / +12.5 ps             +18.0 / +12.5 ps
+top setup SS / hold FF, slice views    +146.4 / +12.6 ps            +35.4 / +12.6 ps
+flat setup SS / hold FF                +157.9 / +8.4 ps             +46.9 / +8.4 ps
+clk_axi against clk, SS / FF           +1.6 / -0.8 ps               same
+power, block, at TT                    100.02 mW                    110.87 mW
+static IR drop, top (VDD)              0.98%                        1.09%
+=====================================  ===========================  ===========================
+
+15.3 Earlier releases
+---------------------
+
 Each release is built from its own commit, in a clean clone with an empty
 build folder, by ``git checkout`` of the commit and ``make release``. The
 commits are given below.
@@ -877,6 +935,7 @@ Release    Commit       Content
 1.2        ``d2e5daa``  release 1.1's top with the ECO ``eco1``
 1.3        ``a5063a6``  new base layout with spare cells
 1.4        ``0e8e172``  release 1.3's slices and the ECO top of ``eco2``
+1.5        ``64a2ee8``  new base layout with gated bank clocks
 =========  ===========  ====================================================
 
 CI fails one of its 38 steps on commit ``a5063a6``, the spare report's

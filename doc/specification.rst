@@ -1769,23 +1769,23 @@ and every register lies within the level's limit of a spare of each kind.
 Distances run from centre to centre. The limit is 25 um in the slice, half
 the diagonal of its grid and half a cluster's width, and 28 um at the top,
 the reach of 25 um with 3 um for half a cluster and the moves of detailed
-placement. The figures of release 1.5's layout (run R36) are given below,
-with those of release 1.3 (run R30) in brackets where they differ. The
-top adds clusters until every register is within reach, so its count
-follows its placement.
+placement. The figures of release 1.6's layout (run R38) are given below,
+with those of release 1.5's top (run R36) in brackets where they differ.
+The slice is release 1.5's. The top adds clusters until every register is
+within reach, so its count follows its placement.
 
 ===================================  ====================  ==========================
 Item                                 ``rdv_slice``         ``rdv_top``
 ===================================  ====================  ==========================
-clusters                             9                     14 (15)
-spare cells                          135                   210 (225)
-spare area                           15.75 um2             24.49 um2 (26.24 um2)
-share of the level's cell area       1.00%                 2.64% (2.77%)
-registers measured                   1,936                 1,117
-largest distance, over the kinds     22.11 to 22.59 um     24.23 to 24.84 um
-                                     (20.89 to 21.69 um)   (24.34 to 24.81 um)
-95th percentile, over the kinds      18.20 to 18.55 um     21.86 to 22.30 um
-                                     (17.11 to 17.39 um)   (22.12 to 22.46 um)
+clusters                             9                     14
+spare cells                          135                   210
+spare area                           15.75 um2             24.49 um2
+share of the level's cell area       1.00%                 2.60% (2.64%)
+registers measured                   1,936                 1,119 (1,117)
+largest distance, over the kinds     22.11 to 22.59 um     24.41 to 24.81 um
+                                                           (24.23 to 24.84 um)
+95th percentile, over the kinds      18.20 to 18.55 um     22.44 to 22.83 um
+                                                           (21.86 to 22.30 um)
 routed utilization, spares counted   55.9%                 not judged
 ===================================  ====================  ==========================
 

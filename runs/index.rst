@@ -55,6 +55,7 @@ R34   both        0e8e172    release        +26.4     0         +10.2      --   
 R35   both        0e8e172    power report   --        --        --         --        --     R34's power, by class and unit
 R36   both        a5571db    sign-off       +18.0     0         +12.5      --        0      gated banks, PASS both grades
 R37   both        64a2ee8    release        +18.0     0         +12.5      --        0      release 1.5, PASS, both grades
+R38   both        03fb7c0    sign-off       +18.0     0         +12.5      --        0      core reset, PASS both grades
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.
@@ -75,4 +76,5 @@ at 1.0 GHz, its tightest. R32 and R33 give the 1.0 GHz figures of the ECO
 top of ``eco2``, made with metal and vias on release 1.3's top, and R34
 the slice's again in the release of that top. R35 reads R34's power
 reports, and from R36 on both levels are release 1.5's base layout with
-gated bank clocks.
+gated bank clocks. From R38 on the top is a new layout, in which
+``rst_n`` no longer reaches the AXI slave, over release 1.5's slice.
