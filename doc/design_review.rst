@@ -892,8 +892,9 @@ shares a record bank with the traffic. The case below was found later.
      - medium
      - Not fixed. A free bank cycle for every resend needs a second bank
        port or a write buffer that merges writes of one transfer, a change
-       of the slice's architecture. The rate stays above the 0.868 events
-       a cycle that 1.6 Tb/s of 256-byte chunks needs at 900 MHz, and the
-       miss is listed with its measured figures.
+       of the slice's architecture. With 248 stalled transfers in each of
+       the two slices the rate falls to 0.850 events a cycle while their
+       resends last, under the 0.868 that 1.6 Tb/s of 256-byte chunks
+       needs at 900 MHz (run R38). The miss is listed with its figures.
      - ``make rate-bankstall``, which fails while the rate is below one
        event per cycle.
