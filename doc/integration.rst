@@ -880,7 +880,11 @@ section 15.3.
 
 Release 1.6 is release 1.5's slice with a new top layout, a drop-in for
 releases 1.0 to 1.5 at both grades. A core reset alone no longer resets
-the AXI slave. The ports, the pin shapes, their edges and order, the
+the AXI slave. It is signed off at both levels and grades, but its release
+run (R39) refused the release views, because the event rate at the spread
+load is missed while transfers stall on the busy record bank (section 10).
+The views of ``make views`` carry the sign-off reports and the project
+checks' summary that shows the failure. The ports, the pin shapes, their edges and order, the
 outline, the bumps and the top's port budgets are those of release 1.0,
 which the frozen check of each sign-off configuration confirms against
 release 1.0's layout.

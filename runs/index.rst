@@ -56,6 +56,7 @@ R35   both        0e8e172    power report   --        --        --         --   
 R36   both        a5571db    sign-off       +18.0     0         +12.5      --        0      gated banks, PASS both grades
 R37   both        64a2ee8    release        +18.0     0         +12.5      --        0      release 1.5, PASS, both grades
 R38   both        03fb7c0    sign-off       +18.0     0         +12.5      --        0      core reset, PASS both grades
+R39   both        6f2b7ff    release        +18.0     0         +12.5      --        0      release 1.6, PASS, rate fails
 ====  ==========  =========  =============  ========  ========  =========  ========  =====  =========================
 
 Each run has a record of its own in this folder, titled by its run number.

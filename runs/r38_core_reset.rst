@@ -97,7 +97,7 @@ changes.
 3. Project checks
 =================
 
-24 of the 25 project checks of ``make signoff`` passed
+25 of the 26 steps of ``make signoff`` besides the sign-off runs passed
 (``runs/r38/project_checks.txt``). ``rate_bankstall``, new in this
 round, failed as expected and stands in ``signoff/pending``:
 
