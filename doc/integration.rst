@@ -410,8 +410,8 @@ cycles. ``evt_ready`` rises after the 264th rising edge of ``clk`` that
 follows the release, so the first event can be accepted at the 265th.
 A release that meets the first edge can add one edge. ``STATUS`` bit 0
 rises at the same edge as ``evt_ready``. A read accepted at the first edge
-at which ``evt_ready`` is high returns 1, and one accepted earlier returns
-0.
+at which ``evt_ready`` is high returns 1, and one accepted after the
+release but earlier returns 0.
 
 ``rst_n`` alone leaves the AXI slave's state and outputs as they are. A
 waiting read or write response stays valid until it is taken, and the
@@ -893,8 +893,8 @@ release 1.0's layout.
 -------------
 
 The AXI port survives ``rst_n`` alone. A read or write response that is
-waiting when ``rst_n`` asserts stays valid until it is taken, every request
-accepted before the reset is answered, and a request offered through the
+waiting when ``rst_n`` asserts stays valid until it is taken, every
+accepted request is answered, and a request offered through the
 reset is accepted once the core logic has left it (interface
 specification, section 6). Registers return to their reset values as
 before, so a driver must still write its configuration again after a core

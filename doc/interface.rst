@@ -409,12 +409,12 @@ the release of ``rst_n``, so the first event can be accepted at the
 
 Under ``rst_n`` alone the AXI slave keeps its state, and its outputs change
 only after rising edges of ``clk_axi``. A response already presented stays
-valid, with its data, until its handshake. Every request accepted before
-the reset is answered, a read with the register's value at its accepting
-edge and a write with its response code. A write accepted before the reset
-takes effect, and the reset then returns the register to its reset value.
-A write whose address and data are accepted on either side of the reset
-applies after it.
+valid, with its data, until its handshake. Every accepted request is
+answered, a read with the register's value at its accepting edge and a
+write with its response code. A write accepted before the core registers
+are reset leaves the register at its reset value once they are. A write
+whose address and data are accepted on either side of the reset applies
+after it.
 
 No AXI request is accepted at a ``clk_axi`` edge at which the core logic is
 in reset, nor before it has left reset. Counted in rising edges of ``clk``
@@ -478,7 +478,9 @@ The outcomes where requests meet on one register are these.
   read accepted at any later ``clk_axi`` edge returns the new value.
 * A counter read returns the count at the edge at which the read is
   accepted, that is, the words sampled at the ports before that edge. A
-  word sampled at that edge is counted by a later read. The count is taken
+  word sampled at that edge is counted by a later read. A read accepted
+  after ``rst_n`` asserts also counts the words that the reset kept from
+  the ports since the assertion, at most one a cycle. The count is taken
   whole in one cycle, so no bit is torn.
 * A step adds one to a counter below ``0xFFFFFFFF``, for example
   ``0x0000FFFF`` to ``0x00010000``, ``0xFFFEFFFF`` to ``0xFFFF0000`` and
@@ -510,10 +512,13 @@ part in it. A read returns the bit as it is at the edge at which the read
 is accepted, like every other field (section 7.2), so it agrees with the
 five counters at that edge.
 
-Bit 0 is 0 from the assertion of ``rst_n`` until the slices have cleared
-their memories after its release. It rises at the same edge as
-``evt_ready`` after the clear. A read accepted at the first edge at which
-``evt_ready`` is high returns 1, and one accepted earlier returns 0.
+Bit 0 is 0 from the fifth rising edge of ``clk`` after the assertion of
+``rst_n``, at which the core registers are reset (section 6), until the
+slices have cleared their memories after its release. After a metastable
+first synchronizer stage that edge is the sixth. The bit rises at the same
+edge as ``evt_ready`` after the clear. After the release, a read accepted
+at the first edge at which ``evt_ready`` is high returns 1, and one
+accepted earlier returns 0.
 
 The bit has no state of its own and follows the counters. A saturated
 counter holds its value until a counter clear (``CTRL`` bit 1) or

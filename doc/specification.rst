@@ -1173,8 +1173,8 @@ Reset              Effect
                    configuration and counters are reset. After release every slice clears its
                    banks (section 3.6), and ``evt_ready`` rises when all are done. The AXI
                    slave is not reset. Its outputs change only after ``clk_axi`` edges, a
-                   response already presented is held until its handshake, and every request
-                   accepted before the reset is answered. Its ready outputs close before the
+                   response already presented is held until its handshake, and every accepted
+                   request is answered. Its ready outputs close before the
                    core logic is reset and open again only after it has left reset.
 ``rst_axi_n``      ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
                    ``axi_rvalid`` fall at once and the AXI slave is reset. The configuration and
